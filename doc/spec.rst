@@ -41,7 +41,7 @@ Clocks and resets
 Both resets are sampled by two-flop synchronizers on their own clocks, so assertion and release both take effect
 synchronously and the clock must run while a reset is asserted. Every flop is a scan flop, and scan flops have no
 asynchronous reset. The synchronized reset first lowers every ready output of its domain at a clock edge, and the
-logic behind those ports is reset two cycles later. A transfer that completed before ready fell was taken by logic
+logic behind those ports is reset at least one cycle later. A transfer that completed before ready fell was taken by logic
 that was still running and is cleared with it. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table:: Reset timing, in cycles of the domain's own clock
@@ -51,11 +51,11 @@ that was still running and is cleared with it. No port accepts a transfer while 
      - Core (``rst_n``)
      - Ring (``ring_rst_n``)
    * - input asserted to ready outputs low
-     - at most 3
-     - at most 3
+     - at most 4
+     - at most 4
    * - ready outputs low to logic in reset
-     - 2
-     - 2
+     - at least 1
+     - at least 1
    * - input released to logic out of reset
      - at most 5
      - at most 5
@@ -294,7 +294,7 @@ Register ring
 
 The ring node moves 32-bit flits with valid and ready on ``ring_clk``. A two-entry skid buffer at the input
 and at the output keeps both readies registered. ``ring_in_ready`` is low from a ring reset's assertion
-(within 3 cycles) until two cycles after the node leaves reset.
+(within 4 cycles) until two cycles after the node leaves reset.
 
 .. list-table:: Flit format
    :header-rows: 1
