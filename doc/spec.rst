@@ -128,10 +128,14 @@ depth d (0 to 65,535, zero-extended, never negative) are
 
     c\ :sub:`i` = 256 (M\ :sub:`i0` x + M\ :sub:`i1` y) + 65,536 M\ :sub:`i3` + M\ :sub:`i2` d.
 
-Each of the four summands is below 2\ :sup:`33` in magnitude, so c\ :sub:`i` is exact in 36 signed bits and no
+Each of the four summands is at most 2\ :sup:`33` in magnitude, so c\ :sub:`i` is exact in 36 signed bits and no
 step ever overflows. The identity pose is M\ :sub:`00` = M\ :sub:`11` = 65,536, M\ :sub:`22` = M\ :sub:`33` =
 1,024 and zero elsewhere. It gives c\ :sub:`3` = 2\ :sup:`26`, so c\ :sub:`0`/c\ :sub:`3` = x/4 and
 65,536 c\ :sub:`2`/c\ :sub:`3` = d. A shift of one cell east adds 1,024 to M\ :sub:`03`.
+
+Software computes the coefficients from its projection matrices and must round them so that every warped depth
+errs toward far: row 2 rounded up and row 3 rounded down. Pixel centres are software's choice, through
+M\ :sub:`i3`.
 
 Affine step
 ~~~~~~~~~~~
@@ -266,7 +270,8 @@ A framing error sets the sticky status bit ``framing_error``, and the port never
    * - no ``src_tlast`` on beat 8,191
      - The frame drains and clears without a fill. Later beats are dropped until the next ``src_tuser``.
 
-Padding samples have depth 0xFFFF. A frame with a framing error never sets ``cull_grid_valid``, and it has used
+Padding samples have depth 0xFFFF and are warped like source samples, so ``eviction_count`` and ``warp_cycles``
+of such a frame include them. A frame with a framing error never sets ``cull_grid_valid``, and it has used
 its pose, so with ``warp_enable`` set the next frame waits for a new commit.
 
 Pose broadcast

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second
+reading of the plan followed. Each finding below is a failing case that was worked through the plan by hand. The
+plan and the specification were changed as the fix column says, and the last column names the bench run
+(``+test=NAME`` of ``nara_occ_tb``) or the implementation run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An inclusive range check (0 to 64 c3) lets a pose shifted one cell east give source column 252 a quotient
+       of 64, which wraps to 0 in 6 bits, so visible primitives at the west edge are culled.
+     - function
+     - Half-open range 0 <= c < 64 c3.
+     - ``directed`` (shift_east, shift_south)
+   * - DR-2
+     - Dropping samples with c2 > c3 removes sky samples that a small yaw puts just past far, and the fill then
+       gives those cells an object's depth.
+     - function
+     - c2 >= c3 and c2 < 0 give 0xFFFF. Only c3 <= 0 and off-grid samples are dropped.
+     - ``directed`` (sky_yaw)
+   * - DR-3
+     - Sample bases stepped by the row coefficient without returning to the row start make row r begin at
+       x = 31r.
+     - function
+     - Row bases, with the sample bases reloaded from them at each row.
+     - ``directed`` (identity)
+   * - DR-4
+     - Depth taken as signed reads every depth at or above 0x8000 as negative.
+     - function
+     - Depth zero-extended to 17 bits, 17 x 18 signed products.
+     - ``directed`` (far_depths), ``workload``
+   * - DR-5
+     - A frame starts while its pose is still on the ring and is warped by the previous pose.
+     - function
+     - With ``warp_enable`` set, beat 0 waits for a pose committed since the previous frame.
+     - ``pose_order``
+   * - DR-6
+     - After a core reset in mid-frame the source resumes mid-frame and every later frame is offset.
+     - function
+     - ``src_tuser`` starts a frame. After a reset or a framing error beats are dropped until the next
+       ``src_tuser``, and an errored frame is padded and never marked valid.
+     - ``framing``, ``core_reset``
+   * - DR-7
+     - A ring node in reset takes and drops flits, and the access in the first ring cycle after reset is lost.
+     - function
+     - Ring ready with two-entry skid buffers. Ready is low from reset until two cycles after release.
+     - ``ring_reset``
+   * - DR-8
+     - Shadows held during a long transfer lose or tear later ring writes.
+     - function
+     - A commit copies the shadows into the transfer register, or into the holding register while a transfer
+       is open.
+     - ``pose_order``, ``resets_random``
+   * - DR-9
+     - Twelve SRAMs in one band draw about 5 W/mm2, and the band's static drop exceeds the top's share.
+     - IR target
+     - Bumps at a 40 um pitch as the analysis' sources, widened M8 and M9 straps over the band, 0.4% in the tile
+       and 2.6% in the top.
+     - IR drop of the placed top (not run yet)
+   * - DR-10
+     - The cull cycle after the bank read held selection, a two-level maximum and a compare, about 1,068 ps.
+     - timing
+     - Compare the request depth with each cell in parallel and AND the results.
+     - placed timing of the top, ``cull`` (latency)
+   * - DR-11
+     - Five divide stages cannot give 17 quotient bits at SS.
+     - timing and area
+     - About eight stages at two bits a stage.
+     - placed timing of the tile
+   * - DR-12
+     - A warp goal of 8,400 cycles and 4 eviction credits against a 7-cycle loop slow the drain.
+     - throughput
+     - 8-entry eviction FIFOs, goal at most 8,300 cycles.
+     - ``workload`` (``FIGURE warp_cycles``)
+   * - DR-13
+     - A ready flop that clears only at the next edge lets a transfer complete after reset assertion.
+     - function
+     - Superseded by R2-4. Ready falls synchronously first, and the logic behind the port is reset only after
+       that, so no transfer is taken by logic in reset.
+     - ``core_reset``, ``ring_reset``
+   * - DR-14
+     - A lane's 16 consecutive samples were said to fall in one cell. They walk four cells, and a cell's samples
+       arrive in four runs 32 beats apart, so fewer than 9 entries quadruple the evictions under a pan.
+     - throughput and power
+     - Buffer depth chosen with this in mind, eviction count reported.
+     - ``workload`` (``FIGURE evictions``)
+   * - R2-1
+     - A sky sample warped to a finite depth hides an object that was beyond the far plane in the previous frame.
+     - function
+     - A source depth of 0xFFFF always projects to 0xFFFF.
+     - ``directed`` (sky_yaw)
+   * - R2-2
+     - A pose committed early overwrites the single pending pose, and every later frame uses its successor's
+       pose.
+     - function
+     - The core withholds the acknowledge while its pending pose is unused, and ``commit_allowed`` tells
+       software when another commit fits.
+     - ``pose_order``
+   * - R2-3
+     - A commit during an open transfer starts the next transfer from live shadows, which may hold a half-written
+       pose.
+     - function
+     - A commit during an open transfer copies the shadows into a holding register.
+     - ``pose_order``
+   * - R2-4
+     - A ready output ANDed with the asynchronous reset changes at any time and can upset the neighbour's flops.
+     - function
+     - Reset assertion is synchronized. Ready falls at a clock edge, and the logic is reset afterwards.
+     - ``core_reset``, ``ring_reset``
+   * - R2-5
+     - A lane with no evictions has no defined end mark, and the frame waits for ever.
+     - function
+     - The end mark is a separate eviction, always sent after the flush.
+     - ``directed`` (recentre)
+   * - R2-6
+     - After a core reset alone the enables are lost, so the next frame is both held and discarded.
+     - function
+     - The ring node resends the last commit's enables without a pose, and the source waits for them.
+     - ``core_reset``
