@@ -72,7 +72,8 @@ enables of the last commit without marking a pose as new, and ``src_tready`` sta
 so the core never runs a frame with enables that software did not set. With ``warp_enable`` set, the next frame
 therefore waits for a new commit. A ring reset alone clears the ring node (shadow registers, enables, transfer
 and holding registers, skid buffers) and leaves the core's pose and any frame in progress untouched. A transfer
-that is open when either side is reset is either completed or lost whole, never torn.
+that is open when either side is reset is either completed or lost whole, never torn. A pose that the core had
+taken before its own reset is lost with the rest of the core's state.
 
 Data flow
 ---------
@@ -241,12 +242,15 @@ every core reset (128 cycles), and until the enables of the last commit have arr
 
 In idle (no frame in the tiles) the port behaves as follows.
 
-- A beat without ``src_tuser`` is accepted and dropped.
-- With ``warp_enable`` clear, a beat with ``src_tuser`` is accepted, ``cull_grid_valid`` falls, and the frame is
-  dropped beat by beat. No frame enters the tiles and the grid stays invalid.
-- With ``warp_enable`` set, a beat with ``src_tuser`` is accepted only once a pose committed since the previous
-  frame has been broadcast to the tiles. ``cull_grid_valid`` falls at that beat and the frame enters the tiles.
+- With ``warp_enable`` clear, every beat is accepted. A beat with ``src_tuser`` makes ``cull_grid_valid`` fall,
+  and the frame is dropped beat by beat. No frame enters the tiles and the grid stays invalid.
+- With ``warp_enable`` set, the port is ready only once a pose committed since the previous frame has been
+  broadcast to the tiles. A beat without ``src_tuser`` is then accepted and dropped. The beat with ``src_tuser``
+  starts the frame, which enters the tiles, and ``cull_grid_valid`` falls two cycles after that beat's edge.
   Every frame is warped by exactly one pose, its own.
+
+A cull request accepted before ``cull_grid_valid`` has fallen is answered from the previous grid, which stays
+intact until the new frame's fill.
 
 During a frame, a beat is accepted only when every lane can take a sample. After beat 8,191 the port is not
 ready until the frame's clear has finished.
@@ -262,8 +266,9 @@ A framing error sets the sticky status bit ``framing_error``, and the port never
    * - Case
      - Result
    * - ``src_tuser`` on beat b > 0 of a frame
-     - The beat is not accepted yet. The frame is padded to 8,192 samples, it drains and clears without a fill,
-       and the waiting beat then starts the next frame under the rule of idle above.
+     - The beat is taken and held in the ingress. The frame is padded to 8,192 samples, it drains and clears
+       without a fill, and the held beat then starts the next frame under the rule of idle above, once its pose
+       has been broadcast.
    * - ``src_tlast`` on beat b < 8,191
      - The beat is accepted and the frame is padded to 8,192 samples. It drains and clears without a fill.
        Later beats are dropped until the next ``src_tuser``.
@@ -279,8 +284,9 @@ Pose broadcast
 
 The core keeps one pending pose. It is applied only in idle: the 16 coefficients go to all tiles on ``pose_*``,
 one per cycle in index order, and the pose's enables become the current enables. ``src_tready`` is low during
-the 16 cycles. A pending pose is never overwritten: the core withholds the acknowledge of the next transfer until
-the pending pose has been applied.
+the 16 cycles. The pose stays pending until a frame has started with it, or, when its ``warp_enable`` is clear,
+until its broadcast has ended. A pending pose is never overwritten: the core withholds the acknowledge of the
+next transfer while a pose is pending, and ``pose_pending`` reads 1 meanwhile.
 
 Cull port
 ~~~~~~~~~
@@ -385,7 +391,7 @@ ignored and sets ``commit_overrun``. ``commit_allowed`` is set while the holding
 
 The transfer is a four-phase request and acknowledge through two-flop synchronizers, with the data held stable
 from the request until the acknowledge has fallen. The core acknowledges a pose at once when its pending pose is
-empty, and otherwise only once the pending pose has been applied. So software may commit one pose per frame ahead
+empty, and otherwise only once a frame has used the pending pose. So software may commit one pose per frame ahead
 of the depth stream, up to two poses in flight, and each frame is warped by its own pose.
 
 After a core reset the core sets ``enables_wanted``. The ring node, seeing it through the status transfer, opens

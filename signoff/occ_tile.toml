@@ -1,0 +1,27 @@
+include = "signoff/occ_tile.limits.toml"
+design = "designs/occ_tile.json"
+
+[files]
+synth = "build/occ_tile/1_synth.v"
+odb = "build/occ_tile/6_final.odb"
+gds = "build/occ_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/occ_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occ_tile.shift.sdc"]
+
+# Inputs come from the top's registers, outputs go to the top's registers
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
