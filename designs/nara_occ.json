@@ -82,7 +82,8 @@
   "model": "model/nara_occ_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "occ_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -169,7 +169,7 @@ the fill makes nearer.
 Combining buffer
 ~~~~~~~~~~~~~~~~
 
-Each tile has a buffer of 16 entries, each holding a cell and a depth, kept in the order of allocation. Every
+Each tile has a buffer of 12 entries, each holding a cell and a depth, kept in the order of allocation. Every
 sample that passes the checks is merged as follows.
 
 1. When an entry holds the sample's cell, its depth becomes the maximum of the two.

@@ -18,7 +18,7 @@ module occ_tile_combine (
 );
 
   // Set between 8 and 32 from the tile's synthesized size
-  localparam int COMBINE_DEPTH = 16;
+  localparam int COMBINE_DEPTH = 12;
 
   logic [COMBINE_DEPTH-1:0] entry_valid_q;
   logic [COMBINE_DEPTH-1:0] oldest_q;
