@@ -22,6 +22,22 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# Every port, in both modes: scan pins get 300 ps of the core cycle in func and 4 ns of the 10 ns test
+# cycle in shift, and the functional ports keep their budgets from the specification in shift too
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Lane tiles, hardened at their own level
+[[macro]]
+name = "occ_tile"
+lef = "build/occ_tile/occ_tile.lef"
+gds = "build/occ_tile/6_final.gds"
+lib = { slow = "build/occ_tile/occ_tile_SS.lib", typical = "build/occ_tile/occ_tile_TT.lib", fast = "build/occ_tile/occ_tile_FF.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,9 +14,12 @@ sdc = ["constraints/occ_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/occ_tile.shift.sdc"]
 
-# Inputs come from the top's registers, outputs go to the top's registers
+# Inputs come from the top's registers, outputs go to the top's registers, and 560 ps of each cycle is left
+# to the top's wiring
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -1,0 +1,49 @@
+# Top power grid
+
+# Rails and straps up to M9, whose straps are the top's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 21.6 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 2.0
+
+# Widen M8 over the macro band
+# The twelve SRAMs put about 5 W/mm2 into the band, so it gets a second set of M8 straps at the layer's
+# widest, 2 um, between the base ones.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macro_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set band_bottom [expr {double($macro_bottom - [$core yMin]) / $dbu - $macro_row_offset}]
+set band_offset [expr {[snap $band_bottom 20.0] + 12.0}]
+set band_straps [expr {int((double([$core dy]) / $dbu - $band_offset) / 20.0)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 20.0 -offset $band_offset \
+    -number_of_straps $band_straps
+
+# Connect the layers
+# The V6 and V8 cut pitches keep the via arrays within the deck's cut spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Cross the SRAMs' M4 supply pins with dense M5 straps of their own
+# The core's M5 pitch is wider than a build bank, which would leave some banks without a strap.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Join the tiles' M5 supply pins to the M6 straps
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid tiles -layers {M5 M6}

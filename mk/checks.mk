@@ -1,0 +1,1 @@
+# Project checks beyond the sign-off command
