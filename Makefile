@@ -82,7 +82,7 @@ nara_occ-power-sources: nara_occ-pins
 	LEVEL=nara_occ $(OPENROAD) scripts/flow/power_sources.tcl
 
 # Continuous integration
-.PHONY: ci model-check function-occ_tile function-nara_occ early-occ_tile early-nara_occ ci-floorplan
+.PHONY: ci model-check early-occ_tile early-nara_occ ci-floorplan
 
 ci:
 	scripts/ci_steps.sh

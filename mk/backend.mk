@@ -11,3 +11,19 @@ BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl
 %-route: %-cts FORCE
 	$(RUN) $* route build/$*/5_route.odb build/$*/4_cts.odb flow/route.tcl flow/$*/cts.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/route.tcl
+
+# Fill, final database, extraction, netlist and GDS
+%-finish: %-route FORCE
+	$(RUN) $* finish build/$*/6_final.gds build/$*/5_route.odb flow/finish.tcl \
+	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) $(gds_$*) \
+	    -- $(OPENROAD) flow/finish.tcl
+
+# The top streams the routed tiles
+gds_nara_occ := build/occ_tile/6_final.gds
+nara_occ-finish: occ_tile-finish
+
+# Tile views from the routed tile, one session for each corner
+occ_tile-views: occ_tile-finish FORCE
+	$(RUN) occ_tile views build/occ_tile/occ_tile_FF.lib build/occ_tile/6_final.odb build/occ_tile/6_final.spef \
+	    flow/occ_tile/abstract.tcl constraints/occ_tile.func.sdc $(COMMON) flow/occ_tile/config.tcl \
+	    -- sh -c 'for corner in SS TT FF; do ABSTRACT_SOURCE=6_final CORNER=$$corner $(OPENROAD) flow/occ_tile/abstract.tcl || exit 1; done'

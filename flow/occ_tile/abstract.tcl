@@ -1,17 +1,27 @@
 # Lane tile views
 
 source flow/common/open.tcl
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
 
 # Read the constraints without drivers, which write_timing_model would fold into every arc
 set ::timing_view 1
-open_stage $build/3_place.odb
-estimate_parasitics -placement
+if {$source eq "3_place"} {
+    open_stage $build/3_place.odb
+    estimate_parasitics -placement
+} else {
+    # Time a routed tile with its built tree and extracted wires, read ahead of the constraints so that the
+    # port budgets count from the registers' routed mean clock arrival
+    set ::clock_tree_built 1
+    read_db $build/$source.odb
+    read_spef $build/$source.spef
+    read_sdc constraints/$level.func.sdc
+}
 
 write_timing_model -library_name occ_tile_$corner -cell_name occ_tile $build/occ_tile_$corner.lib
-puts "Wrote $build/occ_tile_$corner.lib"
+puts "Wrote $build/occ_tile_$corner.lib from $source"
 
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/occ_tile.lef
-    puts "Wrote $build/occ_tile.lef"
+    puts "Wrote $build/occ_tile.lef from $source"
 }
