@@ -23,6 +23,15 @@ output_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# Memories of the top, simulated around the tile in the top's bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
