@@ -100,8 +100,8 @@ early-occ_tile: occ_tile-global_place FORCE
 early-nara_occ: nara_occ-pins FORCE
 	signoff run signoff/nara_occ.toml --early build/nara_occ/2_floorplan.odb --out build/ci/early_nara_occ
 
-ci-floorplan: occ_tile-global_place nara_occ-pins FORCE
-	LEVEL=occ_tile STAGE=3_1_global_place $(OPENROAD) scripts/check_floorplan.tcl
+ci-floorplan: occ_tile-detail_place nara_occ-pins FORCE
+	LEVEL=occ_tile STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=nara_occ STAGE=2_floorplan $(OPENROAD) scripts/check_floorplan.tcl
 
 include mk/backend.mk

@@ -7,9 +7,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size a core one wide by two high at the starting utilization, rounded up
+# Size a core one wide by two high at the starting utilization, to the nearest step of ten sites
 set width_step [expr {10 * $site_width}]
-set core_width [expr {[snap [expr {sqrt($cell_area / $core_utilization / $core_aspect)}] $width_step] + $width_step}]
+set core_width [expr {round(sqrt($cell_area / $core_utilization / $core_aspect) / $width_step) * $width_step}]
 set core_height [snap [expr {$core_width * $core_aspect}] [expr {2 * $row_height}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,0 +1,141 @@
+Nara-OCC implementation plan
+============================
+
+Nara-OCC is built as one hard macro with two levels: the top ``nara_occ`` and eight hardened copies of the lane
+tile ``occ_tile``. This plan gives the floorplan, the clocking and the budgets that the flow implements, and
+derives the main sizes from the first synthesis. The function is in the Nara-OCC specification.
+
+Sizes
+-----
+
+The first synthesis ran at the SS corner with LVT cells and 943 ps (``make occ_tile-synth``,
+``make nara_occ-synth``). Scan flops replace every flop after synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Limit
+     - First synthesis
+     - Flops
+     - Clock gates
+     - Cell area
+   * - ``occ_tile`` (16-entry buffer)
+     - 24,000
+     - 48,000
+     - 30,125
+     - 3,686
+     - 57
+     - 4,143 um2
+   * - ``nara_occ`` without the tiles
+     - 15,000
+     - 30,000
+     - 28,679
+     - 6,765
+     - 106
+     -
+
+The tile is 26% over its estimate. The dividers take 44% of its cells (three dividers of eight stages, each with
+a 37-bit carry-save remainder), and the four 17 x 18 multipliers take 25%. The combining buffer, which the
+estimate took as the size's main lever, is below 8%. Its depth is therefore chosen for function: 12 entries
+is the smallest depth at which the workload reaches its least eviction count (4,405), and 8 entries would save
+about 500 more cells but raise the evictions to 14,537. The planned tile size is set again to 30,000 cells.
+
+The top is 91% over its estimate. The eviction crossbar (about 5,800 cells, eight FIFOs of eight 29-bit entries
+and eight arbiters), the hole fill (about 5,700) and the pose transfer, whose shadow, transfer, holding and
+pending registers each hold 292 bits, make up most of it. The planned top size is set again to 29,000 cells,
+which leaves little margin below the limit of 30,000. Neither level was padded or cut.
+
+Floorplan
+---------
+
+Lane tile
+~~~~~~~~~
+
+The tile is a 1:2 rectangle at 58% starting utilization. With a synthesized cell area of 4,143 um2 the core
+must hold 7,143 um2, which gives a core of 62.10 x 124.20 um on the site grid and a die of
+64.26 x 126.36 um. Samples enter on the south edge and evictions leave on the north edge, and the clock pin
+sits at the middle of the south edge. The pipeline runs from south to north in the order of the data flow:
+input FIFO, affine step and multiply, checks, divide, combining buffer, eviction register.
+
+The lane registers from the multiply through the divide to the result are placed by
+``flow/occ_tile/register_columns.tcl`` in 43 bit-ordered columns over 12 stages before global placement, and
+the logic is placed around them. ``flow/occ_tile/check_register_columns.tcl`` measures each register's
+distance from its site after timing repair and detailed placement, with a limit of two rows.
+
+The tile routes on M2 to M5. Its power grid has rails on M1 and M2 and straps on M5 at a 5.4 um pitch, which
+are also its supply pins.
+
+Top
+~~~
+
+The tiles form two rows of four with 12 um channels. Lane k sits in column k div 2 and row k mod 2, row 0 to the
+south. Above the array a band of 60.48 um holds the twelve macros in one row, from west to east build banks 0
+to 3, cull banks 0 to 3 and build banks 4 to 7, so build banks 2c and 2c+1 sit above tile column c and the cull
+banks sit under the cull port at the centre of the north edge. The banks go in pairs whose pin edges face each
+other across a gap that holds the logic of both. A south strip of 10.8 um carries the ingress and the sample
+distribution.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - tile array width
+     - 4 x 64.26 + 3 x 12
+     - 293.0 um
+   * - tile array height
+     - 2 x 126.36 + 12
+     - 264.7 um
+   * - core
+     - array plus 6.48 um at each side, south strip 10.8 um, band 60.48 um
+     - 305.6 x 335.9 um
+   * - die
+     - core plus 1.08 um at each side
+     - 307.8 x 338.0 um
+
+The die is larger than the first estimate of 250 x 290 um because the tile is. The clock and the source stream
+enter at the south-west corner, the cull port is on the north edge, and the ring and scan pins are on the west
+edge, the ring at its north end. The top routes on M2 to M7. M8 and M9 carry power only.
+
+Clocking
+--------
+
+``clk`` enters at the south-west corner. Every flop of both levels must see it within 595 ps of the corner pin,
+with at most 100 ps of skew. The budget is 260 ps for the top's trunk to each tile's clock pin and 200 ps
+inside the tile, and the top's own flops and the SRAM clock pins are balanced to the same total. That leaves
+135 ps of the insertion limit for the difference between the corners and for the tree inside the band. The
+clock tree has not been built yet, so none of these figures is measured.
+
+``ring_clk`` (5 ns) serves only the ring node at the west end of the band. It crosses to ``clk`` only through the
+pose and status handshakes, whose data is held stable under a synchronized request.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - core cycle
+     - 943 ps, less 28 ps of setup uncertainty and a 5% derate on cells and wires
+   * - build bank loop
+     - SRAM read 218 ps (with a 10% derate, because the view is typical only), field select, maximum and write
+       setup of 50 ps, all in one cycle
+   * - tile ports
+     - every port registered inside the tile, 560 ps of each cycle left to the top's wiring
+   * - source ports, cull ports, ring ports
+     - 470 ps, 330 ps and 2.0 ns outside the macro, as the requirements give them
+   * - scan pins
+     - 300 ps outside the macro in the functional mode, 4 ns of the 10 ns test cycle in shift
+
+IR drop
+-------
+
+The limit of 3% per rail is shared as 0.4% inside a tile and 2.6% in the top, because the drops of the two
+levels add. The analysis takes 5 mW for each build bank and 7 mW for each cull bank, and the bumps at a 40 um
+pitch over the whole macro as its sources (``make nara_occ-power-sources``). The band carries about 5 W/mm2, so
+its M8 and M9 straps are widened to 2 um. No drop has been computed yet.
