@@ -97,12 +97,12 @@ function-%: FORCE
 early-occ_tile: occ_tile-global_place FORCE
 	signoff run signoff/occ_tile.toml --early build/occ_tile/3_1_global_place.odb --out build/ci/early_occ_tile
 
-early-nara_occ: nara_occ-pins FORCE
-	signoff run signoff/nara_occ.toml --early build/nara_occ/2_floorplan.odb --out build/ci/early_nara_occ
+early-nara_occ: nara_occ-detail_place FORCE
+	signoff run signoff/nara_occ.toml --early build/nara_occ/3_place.odb --out build/ci/early_nara_occ
 
-ci-floorplan: occ_tile-detail_place nara_occ-pins FORCE
+ci-floorplan: occ_tile-detail_place nara_occ-detail_place FORCE
 	LEVEL=occ_tile STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
-	LEVEL=nara_occ STAGE=2_floorplan $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=nara_occ STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 
 include mk/backend.mk
 include mk/checks.mk

@@ -64,7 +64,7 @@ that was still running and is cleared with it. No port accepts a transfer while 
      - 2 (``ring_in_ready``)
 
 The minimum lengths in the first table are long enough for the synchronizer, the ready stage, the reset
-pipeline to the tiles (three stages) and the deepest pipeline that holds a valid bit.
+pipeline to the tiles (three stages in the top and one in the tile) and the deepest pipeline that holds a valid bit.
 
 A core reset alone clears the whole core: the current and the pending pose, the enables, the frame in progress,
 the status and the cull grid's valid flag. It leaves the ring node untouched. The ring node then resends the

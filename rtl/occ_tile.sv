@@ -62,12 +62,19 @@ module occ_tile (
   logic [15:0]      evict_depth;
   logic             evict_last;
 
+  logic             reset_n_q;
+
   // Chains are stitched during implementation
   assign scan_out = 2'b00;
 
+  // Register the reset at the tile edge
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   occ_tile_pose u_pose (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .scan_en      (scan_en),
     .lane_id      (lane_id),
     .pose_valid   (pose_valid),
@@ -84,7 +91,7 @@ module occ_tile (
 
   occ_tile_input_fifo u_input_fifo (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n_q),
     .scan_en           (scan_en),
     .smp_valid         (smp_valid),
     .smp_depth         (smp_depth),
@@ -101,7 +108,7 @@ module occ_tile (
 
   occ_tile_affine u_affine (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n_q),
     .scan_en           (scan_en),
     .advance           (advance),
     .strip             (strip),
@@ -123,7 +130,7 @@ module occ_tile (
 
   occ_tile_multiply u_multiply (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n_q),
     .scan_en         (scan_en),
     .advance         (advance),
     .affine_valid    (affine_valid),
@@ -139,7 +146,7 @@ module occ_tile (
 
   occ_tile_check u_check (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n_q),
     .scan_en          (scan_en),
     .advance          (advance),
     .term_valid       (term_valid),
@@ -158,7 +165,7 @@ module occ_tile (
 
   occ_tile_divide u_divide (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n_q),
     .scan_en          (scan_en),
     .advance          (advance),
     .check_valid      (check_valid),
@@ -178,7 +185,7 @@ module occ_tile (
 
   occ_tile_combine u_combine (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n_q),
     .scan_en          (scan_en),
     .sample_valid     (result_valid),
     .sample_keep      (result_keep),
@@ -195,7 +202,7 @@ module occ_tile (
 
   occ_tile_evict u_evict (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n_q),
     .scan_en          (scan_en),
     .evict_valid      (evict_valid),
     .evict_cell       (evict_cell),
