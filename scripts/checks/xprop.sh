@@ -1,0 +1,51 @@
+#!/bin/sh
+# Four-state reset simulation
+
+set -u
+work=build/checks/xprop
+patch=${1:-}
+
+fail() {
+    echo "xprop: $*"
+    echo "XPROP FAIL"
+    exit 1
+}
+
+for tool in iverilog vvp python3; do
+    command -v $tool >/dev/null || fail "$tool not found"
+done
+
+# List the RTL and the simulation models
+rm -rf $work
+mkdir -p $work
+files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/nara_occ.json"))["files"]))') \
+    || fail "cannot read the file list of designs/nara_occ.json"
+models="sim/fakeregfile_128x64.v sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.v"
+for file in $files $models scripts/checks/xprop_tb.sv; do
+    [ -f $file ] || fail "missing $file"
+done
+
+# Apply a patch to a copy of the RTL, to show the check failing
+if [ -n "$patch" ]; then
+    [ -f "$patch" ] || fail "missing $patch"
+    mkdir -p $work/rtl
+    cp $files $work/rtl/
+    (cd $work && patch -p1 --quiet) < "$patch" || fail "cannot apply $patch"
+    files=$(for file in $files; do echo $work/rtl/$(basename $file); done)
+    echo "xprop: RTL patched with $patch"
+fi
+
+# Compile
+echo "xprop: compiling $(echo $files | wc -w) RTL files with iverilog -g2012"
+iverilog -g2012 -s xprop_tb -o $work/xprop.vvp scripts/checks/xprop_tb.sv $files $models \
+    > $work/compile.log 2>&1 || { tail -20 $work/compile.log; fail "compile failed, see $work/compile.log"; }
+
+# Simulate
+echo "xprop: simulating"
+timeout 300 vvp -n $work/xprop.vvp > $work/sim.log 2>&1
+status=$?
+grep -v "finish called" $work/sim.log | head -40
+[ $status -eq 0 ] || fail "vvp exited with $status"
+grep -qx "bench PASS" $work/sim.log || fail "no pass line in $work/sim.log"
+grep -q "ERROR\|FAIL" $work/sim.log && fail "see $work/sim.log"
+echo "XPROP PASS"
