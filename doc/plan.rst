@@ -28,19 +28,26 @@ The first synthesis ran at the SS corner with LVT cells and 943 ps (``make occ_t
      - 3,686
      - 57
      - 4,143 um2
+   * - ``occ_tile`` (12-entry buffer)
+     - 24,000
+     - 48,000
+     - 29,637
+     - 3,563
+     - 53
+     - 4,060 um2
    * - ``nara_occ`` without the tiles
      - 15,000
      - 30,000
-     - 28,679
+     - 28,699
      - 6,765
      - 106
-     -
+     - 4,154 um2
 
 The tile is 26% over its estimate. The dividers take 44% of its cells (three dividers of eight stages, each with
 a 37-bit carry-save remainder), and the four 17 x 18 multipliers take 25%. The combining buffer, which the
 estimate took as the size's main lever, is below 8%. Its depth is therefore chosen for function: 12 entries
 is the smallest depth at which the workload reaches its least eviction count (4,405), and 8 entries would save
-about 500 more cells but raise the evictions to 14,537. The planned tile size is set again to 30,000 cells.
+about 500 more cells but raise the evictions to 14,537. The planned tile size is set again to 29,600 cells.
 
 The top is 91% over its estimate. The eviction crossbar (about 5,800 cells, eight FIFOs of eight 29-bit entries
 and eight arbiters), the hole fill (about 5,700) and the pose transfer, whose shadow, transfer, holding and
@@ -53,9 +60,8 @@ Floorplan
 Lane tile
 ~~~~~~~~~
 
-The tile is a 1:2 rectangle at 58% starting utilization. With a synthesized cell area of 4,143 um2 the core
-must hold 7,143 um2, which gives a core of 62.10 x 124.20 um on the site grid and a die of
-64.26 x 126.36 um. Samples enter on the south edge and evictions leave on the north edge, and the clock pin
+The tile is a 1:2 rectangle at 58% starting utilization. The scan netlist's cell area of 4,320 um2 needs a core
+of 7,448 um2, which gives 61.02 x 122.04 um on the site grid and a die of 63.18 x 124.20 um. Samples enter on the south edge and evictions leave on the north edge, and the clock pin
 sits at the middle of the south edge. The pipeline runs from south to north in the order of the data flow:
 input FIFO, affine step and multiply, checks, divide, combining buffer, eviction register.
 
@@ -84,17 +90,17 @@ distribution.
      - Derivation
      - Size
    * - tile array width
-     - 4 x 64.26 + 3 x 12
-     - 293.0 um
+     - 4 x 63.18 + 3 x 12 (on the site grid)
+     - 288.7 um
    * - tile array height
-     - 2 x 126.36 + 12
-     - 264.7 um
+     - 2 x 124.20 + 12 (on the row grid)
+     - 260.3 um
    * - core
      - array plus 6.48 um at each side, south strip 10.8 um, band 60.48 um
-     - 305.6 x 335.9 um
+     - 301.3 x 331.6 um
    * - die
      - core plus 1.08 um at each side
-     - 307.8 x 338.0 um
+     - 303.5 x 333.7 um
 
 The die is larger than the first estimate of 250 x 290 um because the tile is. The clock and the source stream
 enter at the south-west corner, the cull port is on the north edge, and the ring and scan pins are on the west

@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is one run of the flow, from a clean build of the commit named. Timing is setup at the SS corner with
+5% OCV and 28 ps uncertainty, with wires estimated from placement and ideal clocks until a clock tree exists.
+The top is timed with the tiles' views written from the placed tile. Hold, overflow and DRC count are given once
+the run reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - r01a
+     - occ_tile
+     - detailed placement
+     - -344.5
+     - -213,400
+     -
+     -
+     -
+     - 30,125
+     - 4,143
+     - r01
+   * - r01a
+     - nara_occ
+     - detailed placement
+     - -382.5
+     - -17,900
+     -
+     -
+     -
+     - 28,679
+     -
+     - r01
+   * - r01b
+     - occ_tile
+     - detailed placement
+     - +3.8
+     - 0
+     -
+     -
+     -
+     - 30,125
+     - 4,143
+     - r01
+   * - r01b
+     - nara_occ
+     - detailed placement
+     - +16.9
+     - 0
+     -
+     -
+     -
+     - 28,679
+     -
+     - r01
+   * - r02a
+     - occ_tile
+     - detailed placement
+     - -142.5
+     - -5,261
+     -
+     -
+     -
+     - 29,637
+     - 4,060
+     - r02
+   * - r02b
+     - occ_tile
+     - detailed placement
+     - +100.0
+     - 0
+     -
+     -
+     -
+     - 29,637
+     - 4,060
+     - r02
+   * - r02b
+     - nara_occ
+     - detailed placement
+     - +5.2
+     - 0
+     -
+     -
+     -
+     - 28,699
+     - 4,154
+     - r02
+
+Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
+for the synthesized netlist (the top's without the tiles and SRAMs).
