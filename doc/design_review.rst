@@ -20,35 +20,35 @@ plan and the specification were changed as the fix column says, and the last col
        of 64, which wraps to 0 in 6 bits, so visible primitives at the west edge are culled.
      - function
      - Half-open range 0 <= c < 64 c3.
-     - ``directed`` (shift_east, shift_south)
+     - ``framing`` (shift_east, every cell), ``reset_sweep`` (shift_south, every cell)
    * - DR-2
      - Dropping samples with c2 > c3 removes sky samples that a small yaw puts just past far, and the fill then
        gives those cells an object's depth.
      - function
      - c2 >= c3 and c2 < 0 give 0xFFFF. Only c3 <= 0 and off-grid samples are dropped.
-     - ``directed`` (sky_yaw)
+     - ``ring_reset`` (sky_yaw, every far cell)
    * - DR-3
      - Sample bases stepped by the row coefficient without returning to the row start make row r begin at
        x = 31r.
      - function
      - Row bases, with the sample bases reloaded from them at each row.
-     - ``directed`` (identity)
+     - ``pose_wait`` (identity, against block maxima computed in the bench)
    * - DR-4
      - Depth taken as signed reads every depth at or above 0x8000 as negative.
      - function
      - Depth zero-extended to 17 bits, 17 x 18 signed products.
-     - ``directed`` (far_depths), ``workload``
+     - ``pose_wait`` (far_depths), ``workload``
    * - DR-5
      - A frame starts while its pose is still on the ring and is warped by the previous pose.
      - function
      - With ``warp_enable`` set, beat 0 waits for a pose committed since the previous frame.
-     - ``pose_order``
+     - ``pose_wait``
    * - DR-6
      - After a core reset in mid-frame the source resumes mid-frame and every later frame is offset.
      - function
      - ``src_tuser`` starts a frame. After a reset or a framing error beats are dropped until the next
        ``src_tuser``, and an errored frame is padded and never marked valid.
-     - ``framing``, ``core_reset``
+     - ``framing`` (core reset in mid-frame, mid-frame ``src_tuser``, early and missing ``src_tlast``)
    * - DR-7
      - A ring node in reset takes and drops flits, and the access in the first ring cycle after reset is lost.
      - function
@@ -59,23 +59,23 @@ plan and the specification were changed as the fix column says, and the last col
      - function
      - A commit copies the shadows into the transfer register, or into the holding register while a transfer
        is open.
-     - ``pose_order``, ``resets_random``
+     - ``ahead``, ``reset_sweep``
    * - DR-9
      - Twelve SRAMs in one band draw about 5 W/mm2, and the band's static drop exceeds the top's share.
      - IR target
      - Bumps at a 40 um pitch as the analysis' sources, widened M8 and M9 straps over the band, 0.4% in the tile
        and 2.6% in the top.
-     - IR drop of the placed top (not run yet)
+     - IR drop of the routed top, not run yet
    * - DR-10
      - The cull cycle after the bank read held selection, a two-level maximum and a compare, about 1,068 ps.
      - timing
      - Compare the request depth with each cell in parallel and AND the results.
-     - placed timing of the top, ``cull`` (latency)
+     - ``workload`` (latency of every response), placed timing of the top (r02)
    * - DR-11
      - Five divide stages cannot give 17 quotient bits at SS.
      - timing and area
      - About eight stages at two bits a stage.
-     - placed timing of the tile
+     - placed timing of the tile (r02)
    * - DR-12
      - A warp goal of 8,400 cycles and 4 eviction credits against a 7-cycle loop slow the drain.
      - throughput
@@ -86,7 +86,7 @@ plan and the specification were changed as the fix column says, and the last col
      - function
      - Superseded by R2-4. Ready falls synchronously first, and the logic behind the port is reset only after
        that, so no transfer is taken by logic in reset.
-     - ``core_reset``, ``ring_reset``
+     - ``pose_wait``, ``ring_reset``, ``reset_sweep`` (ready low within 4 edges)
    * - DR-14
      - A lane's 16 consecutive samples were said to fall in one cell. They walk four cells, and a cell's samples
        arrive in four runs 32 beats apart, so fewer than 9 entries quadruple the evictions under a pan.
@@ -97,32 +97,32 @@ plan and the specification were changed as the fix column says, and the last col
      - A sky sample warped to a finite depth hides an object that was beyond the far plane in the previous frame.
      - function
      - A source depth of 0xFFFF always projects to 0xFFFF.
-     - ``directed`` (sky_yaw)
+     - ``ring_reset`` (sky_yaw), model self-checks
    * - R2-2
      - A pose committed early overwrites the single pending pose, and every later frame uses its successor's
        pose.
      - function
      - The core withholds the acknowledge while its pending pose is unused, and ``commit_allowed`` tells
        software when another commit fits.
-     - ``pose_order``
+     - ``ahead`` (frame_a, frame_b, frame_c)
    * - R2-3
      - A commit during an open transfer starts the next transfer from live shadows, which may hold a half-written
        pose.
      - function
      - A commit during an open transfer copies the shadows into a holding register.
-     - ``pose_order``
+     - ``ahead``
    * - R2-4
      - A ready output ANDed with the asynchronous reset changes at any time and can upset the neighbour's flops.
      - function
      - Reset assertion is synchronized. Ready falls at a clock edge, and the logic is reset afterwards.
-     - ``core_reset``, ``ring_reset``
+     - ``reset_sweep``, ``ring_reset``, ``check-xprop``
    * - R2-5
      - A lane with no evictions has no defined end mark, and the frame waits for ever.
      - function
      - The end mark is a separate eviction, always sent after the flush.
-     - ``directed`` (recentre)
+     - ``ring_reset`` (recentre)
    * - R2-6
      - After a core reset alone the enables are lost, so the next frame is both held and discarded.
      - function
      - The ring node resends the last commit's enables without a pose, and the source waits for them.
-     - ``core_reset``
+     - ``pose_wait``

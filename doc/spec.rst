@@ -231,7 +231,8 @@ Frame sequence
      - All build banks are written with zero.
 
 ``warp_cycles``, as the workload reports it, counts from the edge that accepts beat 0 to the last build-bank
-write of the frame. The goal is at most 8,300 cycles with a source that never stalls.
+write of the frame. The goal is at most 8,300 cycles with a source that never stalls. For a frame whose first
+beat was held after a framing error, the count starts when that beat leaves the ingress.
 
 Source stream
 ~~~~~~~~~~~~~
