@@ -10,6 +10,13 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 estimate_parasitics -placement
 repair_design
+
+# Buffer the scan enable
+# The functional case analysis holds scan_en constant, which hides its net from repair, so repair it once more
+# without that case.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 report_floating_nets -verbose
 
 # Join the new cells to the supplies

@@ -23,6 +23,10 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $design
 
+# Flatten the divider's digit steps into their stages
+# Constants reach the steps across their ports, and only a flat stage lets synthesis fold them.
+flatten {occ_tile_divide$*}
+
 # Synthesize module by module, so that cells keep their module's path
 # Booth multipliers and Kogge-Stone carries replace the stock adders, which are too slow at SS.
 synth -top $design -booth -extra-map +/choices/kogge-stone.v -noabc

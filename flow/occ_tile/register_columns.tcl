@@ -82,6 +82,38 @@ if {$gap_rows < 2} {
 }
 set column_pitch [expr {double([$core dx] - 4 * $site_dbu - round(1.8 * $dbu)) / max(1, $widest - 1)}]
 
+# Find the nearest free site in a row, east first, past taps, end caps and registers placed before
+proc free_site {y x width} {
+    global taken core site_dbu
+    set low [expr {[$core xMin] + 2 * $site_dbu}]
+    set high [expr {[$core xMax] - 2 * $site_dbu}]
+    foreach direction {east west} {
+        set candidate $x
+        while {$candidate >= $low && $candidate + $width <= $high} {
+            set blocker {}
+            if {[dict exists $taken $y]} {
+                foreach span [dict get $taken $y] {
+                    lassign $span from to
+                    if {$candidate < $to && $candidate + $width > $from} {
+                        set blocker $span
+                        break
+                    }
+                }
+            }
+            if {$blocker eq {}} {
+                return $candidate
+            }
+            lassign $blocker from to
+            if {$direction eq "east"} {
+                set candidate [expr {[$core xMin] + ($to - [$core xMin] + $site_dbu - 1) / $site_dbu * $site_dbu}]
+            } else {
+                set candidate [expr {[$core xMin] + ($from - $width - [$core xMin]) / $site_dbu * $site_dbu}]
+            }
+        }
+    }
+    error "register columns: no free site in the row at y = $y for a register at x = $x"
+}
+
 # Place every bit of a bus in its column, even bits and odd bits on alternate rows
 set sites [open $build/register_sites.tsv w]
 puts $sites "register\tx_um\ty_um"
@@ -100,18 +132,8 @@ foreach stage [lsort -integer [dict keys $stages]] {
             set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_dbu * $site_dbu}]
             set width [[$inst getMaster] getWidth]
 
-            # Step past taps and end caps, west where east would leave the core
-            if {[dict exists $taken $y]} {
-                foreach span [lsort -integer -index 0 [dict get $taken $y]] {
-                    lassign $span from to
-                    if {$x < $to && $x + $width > $from} {
-                        set x [expr {[$core xMin] + ($to - [$core xMin] + $site_dbu - 1) / $site_dbu * $site_dbu}]
-                        if {$x + $width > [$core xMax] - 2 * $site_dbu} {
-                            set x [expr {[$core xMin] + ($from - $width - [$core xMin]) / $site_dbu * $site_dbu}]
-                        }
-                    }
-                }
-            }
+            set x [free_site $y $x $width]
+            dict lappend taken $y [list $x [expr {$x + $width}]]
             $inst setOrient [dict get $row_orient $y]
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
