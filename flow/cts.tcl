@@ -1,11 +1,28 @@
 # Clock tree
 
 source flow/common/corners.tcl
+source flow/common/clock_balance.tcl
 read_db $build/3_place.odb
 read_sdc constraints/$level.func.sdc
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 source flow/$level/cts.tcl
+
+# Buffer the scan enable
+# The functional constraints hold scan_en at 0, so repair in placement left it one unbuffered net to every
+# scan flop (4,300 fF at the tile's port). Its case analysis is lifted while a port buffer and a fanout tree
+# are built, and comes back when the constraints are read again after the tree.
+set_max_fanout $max_fanout [current_design]
+unset_case_analysis [get_ports scan_en]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_enable_port -net_name scan_enable_tree
+estimate_parasitics -placement
+repair_design
+
+# Give every load of a constant its own tie cell
+# Synthesis left single tie cells driving up to 414 pins, whose slew sign-off judges.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    repair_tie_fanout -separation 1.0 [get_full_name [lindex [get_lib_cells */$cell] 0]]/$port
+}
 
 # Estimate clock wires on the layers that the tree is routed on
 set_routing_layers -signal $min_signal_layer-$max_layer -clock $clock_min_layer-$clock_max_layer
@@ -21,6 +38,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 estimate_parasitics -placement
 report_corners 4_1_tree
+
+# Balance the branches where the level asks for it
+if {[info procs balance_clock_tree] ne ""} {
+    balance_clock_tree
+    estimate_parasitics -placement
+    report_corners 4_2_balanced
+}
 
 # Legalize the tree around the lane registers
 legalize

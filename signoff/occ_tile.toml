@@ -23,6 +23,13 @@ output_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# The tester's scan pins take 40% of the 100 MHz shift cycle on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Memories of the top, simulated around the tile in the top's bench
 [[macro]]
 name = "fakeregfile_128x64"

@@ -69,7 +69,8 @@ proc clock_spread {clock} {
     dict for {corner times} $spread {
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
-        dict set result $corner [list $low $high [expr {$high - $low}] [llength $times]]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set result $corner [list $low $high [expr {$high - $low}] [llength $times] $mean]
     }
     return $result
 }
@@ -84,8 +85,9 @@ proc report_corners {name} {
     puts $channel [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     puts $channel [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
     dict for {corner values} [clock_spread clk] {
-        lassign $values low high skew count
-        puts $channel [format "clk_%s_latency_ps %.1f %.1f skew_ps %.1f registers %d" $corner $low $high $skew $count]
+        lassign $values low high skew count mean
+        puts $channel [format "clk_%s_latency_ps %.1f %.1f mean_ps %.1f skew_ps %.1f registers %d" $corner $low $high \
+                           $mean $skew $count]
     }
     lassign [count_vt] cells slvt
     puts $channel "cells $cells"

@@ -9,11 +9,16 @@ if {$source eq "3_place"} {
     open_stage $build/3_place.odb
     estimate_parasitics -placement
 } else {
-    # Time a routed tile with its built tree and extracted wires, read ahead of the constraints so that the
-    # port budgets count from the registers' routed mean clock arrival
+    # Time a later stage with its built tree, and its extracted wires where they exist, read ahead of the
+    # constraints so that the port budgets count from the registers' mean clock arrival
     set ::clock_tree_built 1
     read_db $build/$source.odb
-    read_spef $build/$source.spef
+    if {[file exists $build/$source.spef]} {
+        read_spef $build/$source.spef
+    } else {
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+    }
     read_sdc constraints/$level.func.sdc
 }
 

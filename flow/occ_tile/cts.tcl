@@ -16,6 +16,10 @@ proc build_clock_tree {} {
         -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
         -root_buf BUFx16f_ASAP7_75t_L \
         -sink_clustering_enable \
-        -balance_levels \
         -repair_clock_nets
+}
+
+# Delay the early gated branches to the latest one
+proc balance_clock_tree {} {
+    balance_clock clk {} 6
 }
