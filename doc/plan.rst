@@ -17,7 +17,7 @@ The first synthesis ran at the SS corner with LVT cells and 943 ps (``make occ_t
    * - Level
      - Planned cells
      - Limit
-     - First synthesis
+     - Synthesized cells
      - Flops
      - Clock gates
      - Cell area
@@ -35,6 +35,13 @@ The first synthesis ran at the SS corner with LVT cells and 943 ps (``make occ_t
      - 3,563
      - 53
      - 4,060 um2
+   * - ``occ_tile`` (12 entries, divider steps flattened)
+     - 24,000
+     - 48,000
+     - 26,610
+     - 3,522
+     - 53
+     - 3,559 um2
    * - ``nara_occ`` without the tiles
      - 15,000
      - 30,000
@@ -43,11 +50,13 @@ The first synthesis ran at the SS corner with LVT cells and 943 ps (``make occ_t
      - 106
      - 4,154 um2
 
-The tile is 26% over its estimate. The dividers take 44% of its cells (three dividers of eight stages, each with
+The first tile was 26% over its estimate. The dividers took 44% of its cells (three dividers of eight stages, each with
 a 37-bit carry-save remainder), and the four 17 x 18 multipliers take 25%. The combining buffer, which the
 estimate took as the size's main lever, is below 8%. Its depth is therefore chosen for function: 12 entries
 is the smallest depth at which the workload reaches its least eviction count (4,405), and 8 entries would save
-about 500 more cells but raise the evictions to 14,537. The planned tile size is set again to 29,600 cells.
+about 500 more cells but raise the evictions to 14,537. Synthesis then kept each divider digit step as a module of its own, so constants that reach the steps
+through their ports were never folded. With the steps flattened into their stages the tile has 26,610 cells,
+11% over the estimate, and the planned tile size is set again to 26,600 cells.
 
 The top is 91% over its estimate. The eviction crossbar (about 5,800 cells, eight FIFOs of eight 29-bit entries
 and eight arbiters), the hole fill (about 5,700) and the pose transfer, whose shadow, transfer, holding and
@@ -60,8 +69,8 @@ Floorplan
 Lane tile
 ~~~~~~~~~
 
-The tile is a 1:2 rectangle at 58% starting utilization. The scan netlist's cell area of 4,320 um2 needs a core
-of 7,448 um2, which gives 61.02 x 122.04 um on the site grid and a die of 63.18 x 124.20 um. Samples enter on the south edge and evictions leave on the north edge, and the clock pin
+The tile is a 1:2 rectangle at 58% starting utilization. The scan netlist's cell area of 3,815 um2 needs a core
+of 6,578 um2, which gives 57.24 x 114.48 um on the site grid and a die of 59.40 x 116.64 um. Samples enter on the south edge and evictions leave on the north edge, and the clock pin
 sits at the middle of the south edge. The pipeline runs from south to north in the order of the data flow:
 input FIFO, affine step and multiply, checks, divide, combining buffer, eviction register.
 
@@ -90,17 +99,17 @@ distribution.
      - Derivation
      - Size
    * - tile array width
-     - 4 x 63.18 + 3 x 12 (on the site grid)
-     - 288.7 um
+     - 4 x 59.40 + 3 x 12 (on the site grid)
+     - 273.6 um
    * - tile array height
-     - 2 x 124.20 + 12 (on the row grid)
-     - 260.3 um
+     - 2 x 116.64 + 12 (on the row grid)
+     - 245.2 um
    * - core
      - array plus 6.48 um at each side, south strip 10.8 um, band 60.48 um
-     - 301.3 x 331.6 um
+     - 286.2 x 316.4 um
    * - die
      - core plus 1.08 um at each side
-     - 303.5 x 333.7 um
+     - 288.4 x 318.6 um
 
 The die is larger than the first estimate of 250 x 290 um because the tile is. The clock and the source stream
 enter at the south-west corner, the cull port is on the north edge, and the ring and scan pins are on the west
@@ -112,8 +121,12 @@ Clocking
 ``clk`` enters at the south-west corner. Every flop of both levels must see it within 595 ps of the corner pin,
 with at most 100 ps of skew. The budget is 260 ps for the top's trunk to each tile's clock pin and 200 ps
 inside the tile, and the top's own flops and the SRAM clock pins are balanced to the same total. That leaves
-135 ps of the insertion limit for the difference between the corners and for the tree inside the band. The
-clock tree has not been built yet, so none of these figures is measured.
+135 ps of the insertion limit for the difference between the corners and for the tree inside the band.
+
+The routed tile's tree (run r04b) reaches its 3,522 flops 236 to 271 ps after its clock pin at SS, 36 ps over its
+share, with 36 ps of skew. That leaves about 325 ps for the top. A trial of the stock tree builder at the top
+brought the tile pins to 368 to 410 ps, so the top gets a trunk of its own from the corner pin, placed by
+script, before the leaf trees are built.
 
 ``ring_clk`` (5 ns) serves only the ring node at the west end of the band. It crosses to ``clk`` only through the
 pose and status handshakes, whose data is held stable under a synchronized request.

@@ -97,6 +97,50 @@ the run reaches the stage that measures them.
      - 28,699
      - 4,154
      - r02
+   * - r03
+     - occ_tile
+     - detailed placement
+     - +76.5
+     - 0
+     -
+     -
+     -
+     - 26,610
+     - 3,559
+     - r03
+   * - r03
+     - nara_occ
+     - detailed placement
+     - -27.0
+     - -249
+     -
+     -
+     -
+     - 28,699
+     - 4,154
+     - r03
+   * - r04a
+     - occ_tile
+     - GDS and sign-off
+     - +44.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 29,637
+     - 4,060
+     - r04
+   * - r04b
+     - occ_tile
+     - GDS and sign-off, SIGNOFF PASS
+     - +29.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 26,610
+     - 3,559
+     - r04
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

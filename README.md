@@ -6,34 +6,38 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r02_nara_occ_place.png" width="260" alt="nara_occ after placement: eight tiles, the SRAM band in the north">
+<img src="runs/img/r03_nara_occ_place.png" width="260" alt="nara_occ after placement: eight tiles, the SRAM band in the north">
 
-**Status: not signed off.** Both levels are synthesized at full size and placed at 943 ps. Clock trees,
-routing, GDS and a whole sign-off run have not been made yet. The figures below come from the runs named in
-the table, on commit `8980c35`.
+**Status: not signed off.** The lane tile `occ_tile` is signed off on its own (SIGNOFF PASS, run r04b).
+The top `nara_occ` is synthesized and placed at 943 ps, but its clock tree, routing, GDS and sign-off run have
+not been made, so the macro as a whole is open. Figures come from commit `fa8a73f` and the runs named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 943 ps, 28 ps setup uncertainty, 5% OCV | placed WNS: tile +100.0 ps, top +5.2 ps (estimated wires, ideal clocks) | r02 |
+| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +29.2 ps, hold at FF +4.5 ps, extracted | r04b |
+| Core clock at SS, top | the same | placed WNS -27.0 ps (estimated wires, ideal clocks) | r03 |
 | Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,229 cycles | bench `+test=workload` |
-| Evictions, workload | none (DR-14: reported) | 4,405 with 12 entries | bench `+test=workload` |
-| Tile cells | 24,000 planned, 48,000 limit | 29,637 after synthesis | r02 |
-| Top cells | 15,000 planned, 30,000 limit | 28,699 after synthesis (tiles excluded) | r02 |
-| Clock insertion delay | at most 595 ps from the corner pin | not measured, no clock tree yet | |
-| Clock skew | at most 100 ps | not measured | |
-| SLVT share | at most 28% of cells per level | 0% at both levels after placement | r02 |
-| Static IR drop | 3% per rail (0.4% tile, 2.6% top) | not measured | |
-| Register placement | each lane register within two rows of its site | largest move 0 rows (registers held fixed, see r02) | r02 |
-| Sign-off | SIGNOFF PASS at every level | function checks pass (lock, design, bench, coverage, mutants); nothing later run | CI |
+| Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
+| Tile cells | 24,000 planned, 48,000 limit | 26,610 after synthesis, 28,416 placed | r04b |
+| Top cells | 15,000 planned, 30,000 limit | 28,699 after synthesis, tiles excluded | r03 |
+| Clock insertion delay | at most 595 ps from the corner pin | tile alone 253 ps from its pin; top tree not built | r04b |
+| Clock skew | at most 100 ps | tile alone 35.7 ps; through both levels not measured | r04b |
+| SLVT share | at most 28% of cells per level | tile 0.30%, top 0% (placed) | r04b, r03 |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.22%; top not measured | r04b |
+| Register placement | each lane register within two rows of its site | 0 rows, with the registers held fixed (r01) | r04b |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` PASS; `nara_occ` not run | r04b |
 
 ## What is closed and what is open
 
 Closed: the specification and the reference model, the RTL of both levels, the bench (six runs, all pass),
-line and branch coverage and mutants at both levels, constraints for the `func` and `shift` modes, and the
-flow through detailed placement at both levels with the early sign-off checks passing.
+coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels
+through detailed placement, and the tile from RTL to GDS with a whole sign-off run that passes.
 
-Open: the clock trees, routing, GDS and hand-off views, a whole `signoff run` at each level, IR drop, and the
-insertion-delay and skew targets. `signoff/pending` lists each known miss with its figure.
+Open: the top's clock trunk from the corner pin (the stock tree misses the 595 ps insertion target, see
+`flow/nara_occ/cts.tcl`), its routing, GDS and sign-off run, flat timing across both levels, the top's IR drop,
+and the crossbar's one-cycle grant loop, which is 27 ps short at placement (r03). The lane registers are held
+fixed through repair, so the two-row check cannot yet fail. No whole run of the top exists yet, so
+no miss of it is listed in `signoff/pending`.
 
 ## Using it
 
@@ -53,7 +57,9 @@ simulation of both levels. It ends with a line `N passed, N failed`.
 | Command | Result |
 |---|---|
 | `make occ_tile-detail_place` | tile synthesis, scan, floorplan, power grid, pins, placement in `build/occ_tile/` |
-| `make occ_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF) for the top |
+| `make occ_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF) for the top, from the placed tile |
+| `make occ_tile-finish`, `make occ_tile-views` | the tile's clock tree, routing, GDS, netlist, SPEF, and its views from the routed tile |
+| `signoff run signoff/occ_tile.toml` | the tile's whole sign-off run |
 | `make nara_occ-detail_place` | the same for the top, with the tiles as hardened blocks |
 | `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree` | the project's own checks |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
