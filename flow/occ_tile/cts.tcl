@@ -6,8 +6,10 @@ set clock_max_layer M5
 set clock_rc_layer M5
 
 # Repair margins in ps, and cells kept out of repair
+# Hold keeps 20 ps: the routed tile read 4.5 ps at FF with 10, and a block's hold paths read some ps worse in
+# flat timing than alone.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 20
 set post_tree_dont_use {*_SL}
 
 # Build one tree from the south pin through the clock gates
