@@ -123,10 +123,27 @@ with at most 100 ps of skew. The budget is 260 ps for the top's trunk to each ti
 inside the tile, and the top's own flops and the SRAM clock pins are balanced to the same total. That leaves
 135 ps of the insertion limit for the difference between the corners and for the tree inside the band.
 
-The routed tile's tree (run r04b) reaches its 3,522 flops 236 to 271 ps after its clock pin at SS, 36 ps over its
-share, with 36 ps of skew. That leaves about 325 ps for the top. A trial of the stock tree builder at the top
-brought the tile pins to 368 to 410 ps, so the top gets a trunk of its own from the corner pin, placed by
-script, before the leaf trees are built.
+The routed tile's tree (run r05a) reaches its 3,522 flops 233 to 267 ps after its clock pin at SS, with 34 ps of
+skew. A trial of the stock tree builder at the top brought the tile pins to 368 to 410 ps and clocked the
+SRAMs and tiles on a macro tree of their own, so the top's trunk is placed by script
+(``flow/nara_occ/cts.tcl``) before any leaf tree is built, and every load of the clock net is moved to a tap
+of it:
+
+* a root buffer beside the corner pin;
+* the tile trunk: a buffer in the west channel, a node at the middle of the central channel, and from it one
+  node on the south strip for the south row of tiles and one in the central channel for the north row, each
+  driving a tap buffer under the clock pin of each of its four tiles;
+* the top trunk: from a head buffer beside the centre node, a means-and-medians tree of four-way nodes, every
+  tap the same number of nodes deep, to 15 register taps (about 140 registers each, clustered by position),
+  9 clock-gate taps (about 10 gates each) and a tap beside each of the 20 SRAM clock pins. Trunk wires run on
+  M5 to M7 and get a repeater only where they would be longer than 170 um.
+
+The tree builder then makes the leaf trees below the register taps and the gated nets, and nothing else.
+Balancing follows at SS with placement estimates: each tap is delayed by BUFx2 chains to the latest branch
+below it, then each branch (a tap's registers, a clock gate's registers, a tile or SRAM clock pin) that is
+still more than half a buffer early. The target is the latest branch, but no later than 595 ps less the tile's
+late registers (25 ps after their mean) and 30 ps kept for the routed clock wires. The tile's internal latency
+comes from its SS view.
 
 ``ring_clk`` (5 ns) serves only the ring node at the west end of the band. It crosses to ``clk`` only through the
 pose and status handshakes, whose data is held stable under a synchronized request.

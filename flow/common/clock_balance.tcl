@@ -21,15 +21,45 @@ proc gate_above {iterm} {
     return root
 }
 
+# Find the input of the nearest tap buffer above a clock pin, named clktap_*, or give root where there is none
+proc tap_above {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                set driver [$load getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[string match clktap_* [$driver getName]]} {
+            return [list [$driver getName] A]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+    return root
+}
+
 # Give the mean latency at the slow corner, in ps, of each branch that a buffer can delay
-# A branch is a clock gate's registers, or a macro's clock pin. A hardened block's pin counts with the
+# A branch is a clock gate's registers, a tap buffer's ungated registers, or a macro's clock pin. A hardened block's pin counts with the
 # mean latency inside the block, given in block_latency by master.
 proc branch_latencies {clock block_latency} {
     estimate_parasitics -placement
     set branches {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
         set gate [gate_above [sta::sta_to_db_pin $pin]]
-        set key [expr {$gate eq "root" ? "root" : [list [[$gate getInst] getName] CLK]}]
+        if {$gate eq "root"} {
+            set key [tap_above [sta::sta_to_db_pin $pin]]
+        } else {
+            set key [list [[$gate getInst] getName] CLK]
+            set ::branch_tap($key) [tap_above $gate]
+        }
         dict lappend branches $key [sta::time_sta_ui [dict get $corners SS]]
     }
     foreach inst [[ord::get_db_block] getInsts] {
@@ -80,10 +110,20 @@ proc balance_clock {clock block_latency rounds} {
     set added 0
     for {set round 0} {$round < $rounds} {incr round} {
         set delayed 0
-        dict for {branch mean} $means {
+        set delayed_taps {}
+        # Taps and macro pins go ahead of the gates below them
+        set order [concat [lsearch -all -inline -not -glob [dict keys $means] {* CLK}] \
+                          [lsearch -all -inline -glob [dict keys $means] {* CLK}]]
+        foreach branch $order {
+            set mean [dict get $means $branch]
             if {$branch eq "root" || $target - $mean < 13.5} {
                 continue
             }
+            # A gate below a tap that is delayed in this round moves with it
+            if {[info exists ::branch_tap($branch)] && $::branch_tap($branch) in $delayed_taps} {
+                continue
+            }
+            lappend delayed_taps $branch
             delay_pin {*}$branch BUFx2_ASAP7_75t_L clkbalance_${clock}_$added
             incr added
             incr delayed

@@ -10,6 +10,22 @@ set setup_margin 10
 set hold_margin 10
 set post_tree_dont_use {*_SL}
 
+# Trunk cells and spacing
+# A BUFx16f takes 25 to 60 ps at SS with up to about 170 um of M6 and four loads, so repeaters go in only
+# where a trunk wire would be longer; this keeps them out of the first level of the top trunk, whose wires
+# run about 160 um.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
+set trunk_repeat_um 170.0
+# Top registers and clock gates per tap, and the rounds of the clustering that groups them
+set top_sinks_per_tap 140
+set gates_per_tap 10
+# Balancing aims at the latest branch, but no later than the insertion limit of both levels less the tile's
+# late registers and a margin for routed clock wires, in ps at SS
+set insertion_limit_ps 595.0
+set latency_margin_ps 30.0
+set cluster_rounds 20
+
 # Give the clock latency inside a tile at SS, midway between the earliest and latest register of its view
 proc tile_latency {} {
     set channel [open build/occ_tile/occ_tile_SS.lib r]
@@ -26,67 +42,498 @@ proc tile_latency {} {
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
-# Build the trees of both clocks
-# The SRAMs' clock pins are taken off the net first, because the tree builder would put them on one
-# macro tree with the tiles and clock them well before the registers. Each is hung on the register tree
-# next to it afterwards.
-proc build_clock_tree {} {
-    global sram_masters
+# Give how far the tile's latest register lies after its mean, in ps at SS
+proc tile_late_offset {} {
+    set channel [open build/occ_tile/occ_tile_SS.lib r]
+    set text [read $channel]
+    close $channel
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late
+    return [expr {$late - [tile_latency]}]
+}
+
+# Outlines of the macros in um, with a halo that keeps trunk cells off their edges
+proc macro_boxes {halo} {
+    global dbu
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] / $dbu - $halo}] [expr {[$box yMin] / $dbu - $halo}] \
+                               [expr {[$box xMax] / $dbu + $halo}] [expr {[$box yMax] / $dbu + $halo}]]
+        }
+    }
+    return $boxes
+}
+
+# Move a point in um out of any macro, the shortest way, and into the core
+proc clear_of_macros {x y} {
+    global trunk_boxes core_box
+    for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        foreach box $trunk_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set choices [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                                  [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+                lassign [lindex [lsort -real -index 0 $choices] 0] distance x y
+                set moved 1
+            }
+        }
+        lassign $core_box cx0 cy0 cx1 cy1
+        set x [expr {min(max($x, $cx0 + 1.0), $cx1 - 3.0)}]
+        set y [expr {min(max($y, $cy0 + 0.5), $cy1 - 1.0)}]
+        if {!$moved} {
+            break
+        }
+    }
+    return [list $x $y]
+}
+
+# Make a clock buffer at a point in um, cleared of the macros, and give back the instance
+proc trunk_buffer {name cell x y} {
+    global dbu
     set block [ord::get_db_block]
-    set ::sram_clock_pins {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $sram_masters} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getName] eq "clk"} {
-                lappend ::sram_clock_pins $iterm
-                $iterm disconnect
-            }
-        }
-    }
-    puts "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net"
+    lassign [clear_of_macros $x $y] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
 
-    clock_tree_synthesis \
-        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-        -root_buf BUFx16f_ASAP7_75t_L \
-        -sink_clustering_enable \
-        -repair_clock_nets
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
 
-    # Hang each SRAM clock pin on the leaf net of the nearest ungated core register
-    # The core tree is too deep for clock_port to trace after the tree builder has delayed it to the tiles'
-    # insertion, so only the ring clock's registers are told apart by their port.
-    set leaves {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match SDF* [$master getName]]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        if {[gate_above $clock_pin] ne "root" || [clock_port $clock_pin] eq "ring_clk"} {
-            continue
-        }
-        lappend leaves [list {*}[$inst getLocation] [$clock_pin getNet]]
-    }
-    foreach iterm $::sram_clock_pins {
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        set distance 1e12
-        foreach leaf $leaves {
-            lassign $leaf leaf_x leaf_y net
-            set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$here < $distance} {
-                set distance $here
-                set best $net
+proc inst_xy {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Join a driver's output to a load's input over an L-shaped path, horizontal first, with a repeater wherever the
+# wire would run longer than trunk_repeat_um
+proc trunk_wire {from to name} {
+    global trunk_cell trunk_repeat_um
+    lassign [inst_xy $from] x0 y0
+    lassign [inst_xy $to] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set pieces [expr {max(1, int(ceil($length / $trunk_repeat_um)))}]
+    set driver $from
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+        if {$piece < $pieces} {
+            set along [expr {$length * $piece / $pieces}]
+            set run [expr {abs($x1 - $x0)}]
+            if {$along <= $run} {
+                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
             }
+            set load [trunk_buffer ${name}_rep$piece $trunk_cell $x $y]
+        } else {
+            set load $to
         }
-        $iterm connect $best
+        # A driver with loads already keeps its net
+        set net [[$driver findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            set net [clock_net [$driver getName]_out]
+            [$driver findITerm Y] connect $net
+        }
+        [$load findITerm A] connect $net
+        set driver $load
     }
 }
 
-# Delay the tiles, the SRAMs and the gated branches toward the latest registers of each clock
+# Group points {x y item} into k clusters by Lloyd's rounds, seeded along the sorted points
+proc cluster_points {points k rounds} {
+    set sorted [lsort -real -index 1 [lsort -real -index 0 $points]]
+    set centres {}
+    for {set index 0} {$index < $k} {incr index} {
+        set point [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $k)}]]
+        lappend centres [lrange $point 0 1]
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set members [lrepeat $k {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set distance 1e12
+            for {set index 0} {$index < $k} {incr index} {
+                lassign [lindex $centres $index] cx cy
+                set here [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$here < $distance} {
+                    set distance $here
+                    set best $index
+                }
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set centres {}
+        set kept {}
+        foreach group $members {
+            if {![llength $group]} {
+                continue
+            }
+            set sx 0.0
+            set sy 0.0
+            foreach point $group {
+                set sx [expr {$sx + [lindex $point 0]}]
+                set sy [expr {$sy + [lindex $point 1]}]
+            }
+            lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+            lappend kept $group
+        }
+        set k [llength $centres]
+    }
+    return [lmap centre $centres group $kept {list {*}$centre $group}]
+}
+
+# Split loads in two at the median of their longer side
+proc split_loads {loads} {
+    set xs [lmap load $loads {lindex [inst_xy $load] 0}]
+    set ys [lmap load $loads {lindex [inst_xy $load] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set ranked [lsort -real -index 1 [lmap load $loads {list $load [lindex [inst_xy $load] $axis]}]]
+    set half [expr {[llength $ranked] / 2}]
+    return [list [lmap item [lrange $ranked 0 [expr {$half - 1}]] {lindex $item 0}] \
+                 [lmap item [lrange $ranked $half end] {lindex $item 0}]]
+}
+
+# Build a trunk by the method of means and medians: a buffer at the centre of the loads, which splits them in
+# four at the medians; every load sits the same number of buffers below the driver, which is the least that
+# drives at most four loads a buffer
+proc mmm_trunk {driver loads name {levels 0}} {
+    global trunk_cell
+    if {$levels == 0} {
+        set levels 1
+        while {pow(4, $levels) < [llength $loads]} {
+            incr levels
+        }
+    }
+    set xs [lmap load $loads {lindex [inst_xy $load] 0}]
+    set ys [lmap load $loads {lindex [inst_xy $load] 1}]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set node [trunk_buffer $name $trunk_cell $cx $cy]
+    trunk_wire $driver $node $name
+    if {$levels == 1} {
+        set index 0
+        foreach load $loads {
+            trunk_wire $node $load ${name}_$index
+            incr index
+        }
+        return
+    }
+    set groups {}
+    foreach half [expr {[llength $loads] > 1 ? [split_loads $loads] : [list $loads]}] {
+        foreach quarter [expr {[llength $half] > 1 ? [split_loads $half] : [list $half]}] {
+            if {[llength $quarter]} {
+                lappend groups $quarter
+            }
+        }
+    }
+    set index 0
+    foreach group $groups {
+        mmm_trunk $node $group $name$index [expr {$levels - 1}]
+        incr index
+    }
+}
+
+# Give each cluster of clock loads a tap buffer at its centre, and give back the taps
+proc cluster_taps {loads per_tap name} {
+    global tap_cell cluster_rounds
+    set clusters [expr {max(1, int(round([llength $loads] / double($per_tap))))}]
+    set taps {}
+    set index 0
+    foreach cluster [cluster_points $loads $clusters $cluster_rounds] {
+        lassign $cluster x y members
+        set tap [trunk_buffer clktap_$name$index $tap_cell $x $y]
+        set net [clock_net clktap_$name${index}_out]
+        [$tap findITerm Y] connect $net
+        foreach member $members {
+            [lindex $member 2] connect $net
+        }
+        lappend taps $tap
+        incr index
+    }
+    return $taps
+}
+
+# Build the core clock's trunk and the ring clock's tree
+# The tree builder alone would put the SRAMs and tiles on one macro tree and clock them well before the
+# registers, and brought the tile pins to 368-410 ps, so the core clock's trunk is placed here, from the corner
+# pin, and every load of the clock net is moved to a tap of it:
+#   root buffer at the pin
+#   tile trunk: a buffer in the west channel, a node at the middle of the central channel, and from it one node
+#     on the south strip for the south row of tiles and one in the middle channel for the north row; each drives
+#     a tap buffer under the clock pin of each of its four tiles
+#   top trunk: the top's registers in clusters of about top_sinks_per_tap and its clock gates in clusters of
+#     about gates_per_tap, each with a tap buffer at its centre, and a tap beside each SRAM clock pin; a
+#     means-and-medians trunk joins the taps to a head buffer beside the tile trunk's centre node
+# Only the register taps' nets, the gated nets and the ring clock get trees from the tree builder, so that the
+# trunk is not buffered again; its long-wire repair is left off, since it put four more buffers into the
+# trunk's own 150 um wires. balance_clock_tree then delays the early branches.
+proc build_clock_tree {} {
+    global sram_masters dbu trunk_boxes core_box trunk_cell tap_cell top_sinks_per_tap gates_per_tap
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set trunk_boxes [macro_boxes 1.0]
+    set core [$block getCoreArea]
+    set core_box [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
+                      [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
+
+    # Take the loads off the core clock net
+    set clk [$block findNet clk]
+    set sram_pins {}
+    set tile_pins {}
+    set gate_loads {}
+    set register_loads {}
+    foreach iterm [$clk getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master in $sram_masters} {
+            lappend sram_pins $iterm
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend tile_pins $iterm
+        } elseif {[string match ICG* $master]} {
+            lappend gate_loads [list {*}[inst_xy $inst] $iterm]
+        } else {
+            lappend register_loads [list {*}[inst_xy $inst] $iterm]
+        }
+        $iterm disconnect
+    }
+    puts "Took [llength $sram_pins] SRAM clock pins, [llength $tile_pins] tile clock pins,\
+          [llength $gate_loads] clock gates and [llength $register_loads] registers off the clock net"
+    if {[llength $tile_pins] != 8} {
+        error "cts: found [llength $tile_pins] tile clock pins on clk, expected 8"
+    }
+
+    # Root buffer beside the corner pin
+    set port [[lindex [$clk getBTerms] 0] getBBox]
+    set root [trunk_buffer clktrunk_root $trunk_cell [expr {[$port xMin] / $dbu}] 1.5]
+    [$root findITerm A] connect $clk
+
+    # Tap buffers under the tile clock pins, and the rows they form
+    set rows {}
+    foreach iterm $tile_pins {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found px py
+        set name clktap_[string map {/ _ [ _ ] _ . _} [$inst getName]]
+        set tap [trunk_buffer $name $tap_cell [expr {$px / $dbu}] [expr {$py / $dbu - 2.0}]]
+        set net [clock_net ${name}_out]
+        [$tap findITerm Y] connect $net
+        $iterm connect $net
+        dict lappend rows [expr {round($py / $dbu)}] $tap
+    }
+    set row_ys [lsort -integer [dict keys $rows]]
+    if {[llength $row_ys] != 2} {
+        error "cts: the tile clock pins form [llength $row_ys] rows, expected 2"
+    }
+
+    # Tile trunk: the central channel lies between the middle two columns of tiles
+    set tile_xs [lsort -real [lmap iterm $tile_pins {lindex [inst_xy [$iterm getInst]] 0}]]
+    set centre_x [expr {([lindex $tile_xs 3] + [lindex $tile_xs 4]) / 2.0}]
+    set south_y [expr {[lindex $row_ys 0] - 4.0}]
+    set north_y [expr {[lindex $row_ys 1] - 4.0}]
+    set middle_y [expr {($south_y + $north_y) / 2.0}]
+    set west_x [expr {([lindex $tile_xs 1] + [lindex $tile_xs 2]) / 2.0}]
+    set feed [trunk_buffer clktrunk_tile_feed $trunk_cell $west_x $middle_y]
+    set centre [trunk_buffer clktrunk_tile_centre $trunk_cell $centre_x $middle_y]
+    trunk_wire $root $feed clktrunk_tile_feed
+    trunk_wire $feed $centre clktrunk_tile_centre
+    foreach row_y $row_ys name {clktrunk_tile_south clktrunk_tile_north} {
+        set node [trunk_buffer $name $trunk_cell $centre_x [expr {$row_y - 4.0}]]
+        trunk_wire $centre $node $name
+        set index 0
+        foreach tap [dict get $rows $row_y] {
+            trunk_wire $node $tap ${name}_$index
+            incr index
+        }
+    }
+
+    # Top taps: the top's registers in clusters, whose trees the tree builder makes, the clock gates in
+    # clusters driven directly, one level earlier, and each SRAM clock pin on a tap of its own beside it
+    set register_taps [cluster_taps $register_loads $top_sinks_per_tap top]
+    set gate_taps [cluster_taps $gate_loads $gates_per_tap gate]
+    set sram_taps {}
+    foreach iterm $sram_pins {
+        lassign [$iterm getAvgXY] found x y
+        set name clktap_[string map {/ _ [ _ ] _ . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+        set tap [trunk_buffer $name $tap_cell [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        set net [clock_net ${name}_out]
+        [$tap findITerm Y] connect $net
+        $iterm connect $net
+        lappend sram_taps $tap
+    }
+    set taps [concat $register_taps $gate_taps $sram_taps]
+    puts "Clock taps: [llength $register_taps] for registers, [llength $gate_taps] for clock gates,\
+          [llength $sram_taps] for SRAM clock pins"
+
+    # Top trunk from the tile trunk's centre node, with a head buffer beside it where balancing adds delay
+    lassign [inst_xy $centre] x y
+    set head [trunk_buffer clktrunk_top_head $trunk_cell $x [expr {$y + 2.0}]]
+    trunk_wire $centre $head clktrunk_top_head
+    mmm_trunk $head $taps clktrunk_top
+
+    # Nets that get trees: the top taps' nets and every gated net below them, and the ring clock's
+    set tree_nets {}
+    foreach tap $register_taps {
+        lappend tree_nets [[[$tap findITerm Y] getNet] getName]
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    lappend tree_nets ring_clk
+    estimate_parasitics -placement
+    clock_tree_synthesis \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+        -root_buf BUFx16f_ASAP7_75t_L \
+        -clk_nets [join $tree_nets " "] \
+        -sink_clustering_enable
+
+}
+
+# Delay the top trunk's head until the top's registers meet the tiles' mean insertion
+proc balance_trunk {clock head block_latency rounds} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set times {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+            lappend times [sta::time_sta_ui [dict get $corners SS]]
+        }
+        set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set tile_times {}
+        dict for {branch mean} [branch_latencies $clock $block_latency] {
+            if {[[$block findInst [lindex $branch 0]] getMaster] ne "NULL" &&
+                [[[$block findInst [lindex $branch 0]] getMaster] isBlock] &&
+                [dict exists $block_latency [[[$block findInst [lindex $branch 0]] getMaster] getName]]} {
+                lappend tile_times $mean
+            }
+        }
+        set tile_mean [expr {[tcl::mathop::+ {*}$tile_times] / [llength $tile_times]}]
+        puts [format "Trunk balance, round %d: top registers %.1f ps, tile registers %.1f ps" $round $top_mean $tile_mean]
+        if {$tile_mean - $top_mean < 13.5} {
+            break
+        }
+        # A BUFx2 adds about 24 ps at SS
+        for {set count [expr {max(1, int(($tile_mean - $top_mean) / 26.0))}]} {$count > 0} {incr count -1} {
+            delay_pin $head A BUFx2_ASAP7_75t_L clktrunk_delay_$added
+            incr added
+        }
+    }
+    puts "Trunk balance added $added buffers ahead of $head"
+}
+
+# Put a buffer in front of an instance's pin, beside the pin
+# This replaces the common version, which puts the buffer at the instance's origin: at an SRAM that is far
+# from its clock pin, and a BUFx2 there drove 35 fF with a 234 ps slew.
+proc delay_pin {inst_name pin_name cell name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set source [$iterm getNet]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    [$buffer findITerm A] connect $source
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Find the tap above a branch given as an instance and pin name
+proc tap_above_branch {branch} {
+    set inst [[ord::get_db_block] findInst [lindex $branch 0]]
+    return [tap_above [$inst findITerm [lindex $branch 1]]]
+}
+
+# Give the balancing target: the latest branch, capped by the insertion limit
+proc clock_target {means} {
+    global insertion_limit_ps latency_margin_ps
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set cap [expr {$insertion_limit_ps - [tile_late_offset] - $latency_margin_ps}]
+    puts [format "Balancing target: latest branch %.1f ps, cap %.1f ps" $latest $cap]
+    return [expr {min($latest, $cap)}]
+}
+
+# Delay each tap by what the latest branch below it lacks of the target, with one chain of buffers for all
+# the branches below it
+proc balance_taps {clock block_latency} {
+    set means [branch_latencies $clock $block_latency]
+    set target [clock_target $means]
+    set tap_latest {}
+    dict for {branch mean} $means {
+        if {$branch eq "root"} {
+            continue
+        }
+        set tap [expr {[string match clktap_* [lindex $branch 0]] ? $branch : [tap_above_branch $branch]}]
+        if {$tap ne "root"} {
+            dict set tap_latest $tap [expr {[dict exists $tap_latest $tap] ? max([dict get $tap_latest $tap], $mean) : $mean}]
+        }
+    }
+    # A BUFx2 adds about 24 ps at SS
+    set added 0
+    dict for {tap latest} $tap_latest {
+        for {set count [expr {int(($target - $latest) / 24.0 + 0.25)}]} {$count > 0} {incr count -1} {
+            delay_pin {*}$tap BUFx2_ASAP7_75t_L clktapdelay_${clock}_$added
+            incr added
+        }
+    }
+    puts [format "Balancing %s: %d buffers ahead of %d taps toward %.1f ps" $clock $added [dict size $tap_latest] $target]
+}
+
+# Delay each branch that is still more than half a buffer early, gates after the taps above them
+proc balance_branches {clock block_latency rounds} {
+    set means [branch_latencies $clock $block_latency]
+    set target [clock_target $means]
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set delayed 0
+        set delayed_taps {}
+        set order [concat [lsearch -all -inline -not -glob [dict keys $means] {* CLK}] \
+                          [lsearch -all -inline -glob [dict keys $means] {* CLK}]]
+        foreach branch $order {
+            if {$branch eq "root" || $target - [dict get $means $branch] < 13.5} {
+                continue
+            }
+            if {[info exists ::branch_tap($branch)] && $::branch_tap($branch) in $delayed_taps} {
+                continue
+            }
+            lappend delayed_taps $branch
+            delay_pin {*}$branch BUFx2_ASAP7_75t_L clkbalance_${clock}_$added
+            incr added
+            incr delayed
+        }
+        puts [format "Balancing %s, round %d: %d branches delayed toward %.1f ps" $clock $round $delayed $target]
+        if {!$delayed} {
+            break
+        }
+        set means [branch_latencies $clock $block_latency]
+    }
+    puts "Balancing $clock added $added buffers"
+}
+
+# Delay the top's trunk to the tiles' insertion, then each tap, then the early branches of each clock toward
+# its latest one
 proc balance_clock_tree {} {
-    balance_clock clk [dict create occ_tile [tile_latency]] 16
+    set tile [dict create occ_tile [tile_latency]]
+    balance_trunk clk clktrunk_top_head $tile 12
+    balance_taps clk $tile
+    balance_branches clk $tile 16
     balance_clock ring_clk {} 6
 }
