@@ -64,7 +64,11 @@ occ_tile-abstract: occ_tile-detail_place FORCE
 	    constraints/occ_tile.func.sdc $(COMMON) flow/occ_tile/config.tcl \
 	    -- sh -c 'for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/occ_tile/abstract.tcl || exit 1; done'
 
-nara_occ-scan: occ_tile-abstract
+# The top is built on the routed tile's views; continuous integration, which stops at placement, takes the
+# placed tile's abstract instead (TILE_VIEW_STAGE=abstract). Both write the same files, whose content the top's
+# stages hash.
+TILE_VIEW_STAGE ?= views
+nara_occ-scan: occ_tile-$(TILE_VIEW_STAGE)
 
 # Checks
 occ_tile-register-check: occ_tile-detail_place
@@ -77,9 +81,14 @@ check-floorplan:
 	LEVEL=occ_tile STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=nara_occ STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 
-# Bump points for the top's drop analysis
+# Bump points for the top's drop analysis, written to the committed signoff/nara_occ.power.toml
 nara_occ-power-sources: nara_occ-pins
 	LEVEL=nara_occ $(OPENROAD) scripts/flow/power_sources.tcl
+
+# Every level to GDS, the sign-off command on each and the project's own checks on the routed databases
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh
 
 # Continuous integration
 .PHONY: ci model-check early-occ_tile early-nara_occ ci-floorplan

@@ -1,6 +1,6 @@
 # Project checks beyond the sign-off command
 
-.PHONY: check-xprop check-scan-occ_tile check-scan-nara_occ check-vt check-clock-tree
+.PHONY: check-xprop check-scan-occ_tile check-scan-nara_occ check-vt check-clock-tree check-flat-timing
 
 # Four-state reset simulation of the RTL, optionally with XPROP_PATCH applied to a copy
 check-xprop:
@@ -21,3 +21,8 @@ CLOCK_MAX_PS ?= 595
 CLOCK_SKEW_PS ?= 100
 check-clock-tree:
 	scripts/checks/clock_tree.sh $(CLOCK_MAX_PS) $(CLOCK_SKEW_PS)
+
+# Flat timing of the routed top with every tile copy, setup at SS and hold at FF in both modes; FLAT_EXTRA
+# names a Tcl file sourced after the constraints
+check-flat-timing:
+	EXTRA=$(FLAT_EXTRA) scripts/checks/flat_timing.sh

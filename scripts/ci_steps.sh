@@ -3,6 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+# The top is placed on the placed tile's abstract, since the routed tile's views take most of an hour
+export TILE_VIEW_STAGE=abstract
 rm -f build/ci/*.rc
 passed=0
 failed=0

@@ -1,4 +1,4 @@
-include = "signoff/nara_occ.limits.toml"
+include = ["signoff/nara_occ.limits.toml", "signoff/nara_occ.power.toml"]
 design = "designs/nara_occ.json"
 
 [files]
