@@ -26,8 +26,10 @@ module occ_evict_xbar (
   logic [7:0][24:0] head_update;
   logic [7:0][7:0]  request;
   logic [7:0][7:0]  grant;
+  logic [7:0][7:0]  grant_q;
   logic [7:0]       granted;
   logic [7:0]       pop;
+  logic [7:0]       pop_q;
   logic [7:0]       bank_busy;
   logic [7:0]       update_clock;
   logic [7:0]       end_mark;
@@ -58,13 +60,16 @@ module occ_evict_xbar (
   end
 
   // Request the bank of each head, end marks aside
+  // A granted head is popped in the next cycle, so it does not request again while it waits for the pop. The
+  // grant is registered to keep the arbiters out of the FIFOs' read pointer loop; a lane can then be granted
+  // every other cycle.
   for (genvar b = 0; b < 8; b++) begin : g_request
     for (genvar k = 0; k < 8; k++) begin : g_lane
-      assign request[b][k] = head_valid[k] & ~head_last[k] & (head_bank[k] == 3'(b));
+      assign request[b][k] = head_valid[k] & ~head_last[k] & ~pop_q[k] & (head_bank[k] == 3'(b));
     end
   end
 
-  // Arbitrate and select per bank
+  // Arbitrate per bank, and select the registered grant's head, which stays at the head until its pop
   for (genvar b = 0; b < 8; b++) begin : g_bank
     occ_round_robin u_arbiter (
       .clk     (clk),
@@ -73,14 +78,14 @@ module occ_evict_xbar (
       .grant   (grant[b])
     );
 
-    assign bank_busy[b] = |request[b];
+    assign bank_busy[b] = |grant_q[b];
 
     logic [24:0] choice;
 
     always_comb begin
       choice = '0;
       for (int k = 0; k < 8; k++)
-        choice = choice | ({25{grant[b][k]}} & head_update[k]);
+        choice = choice | ({25{grant_q[b][k]}} & head_update[k]);
     end
 
     occ_clock_gate u_update_gate (
@@ -101,20 +106,24 @@ module occ_evict_xbar (
     assign upd_depth[b] = update[15:0];
   end
 
-  // Pop granted heads, and end marks at once
+  // Pop the heads granted in the previous cycle, and end marks at once
   always_comb begin
     granted = '0;
     for (int b = 0; b < 8; b++)
       granted = granted | grant[b];
   end
 
-  assign pop = granted | (head_valid & head_last);
+  assign pop = pop_q | (head_valid & head_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      grant_q <= '0;
+      pop_q <= '0;
       upd_valid <= '0;
       evt_credit <= '0;
     end else begin
+      grant_q <= grant;
+      pop_q <= granted;
       upd_valid <= bank_busy;
       evt_credit <= pop;
     end
