@@ -20,9 +20,10 @@ all: place
 place: occ_tile-detail_place nara_occ-detail_place
 
 # Synthesis
+# Synthesis reads only the design file's list of sources, so the stage hashes that list and not the whole file.
 %-synth: FORCE
 	$(RUN) $* synth build/$*/1_synth.v flow/synth.tcl flow/common/platform.tcl flow/$*/config.tcl \
-	    designs/$*.json $$(python3 scripts/flow/design_files.py $*) \
+	    scripts/flow/design_files.py $$(python3 scripts/flow/design_files.py --synth $*) \
 	    -- $(YOSYS) -c flow/synth.tcl
 
 # Scan flops

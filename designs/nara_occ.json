@@ -74,7 +74,8 @@
       "+test=framing +seed=3",
       "+test=pose_wait +seed=4",
       "+test=ring_reset +seed=5",
-      "+test=reset_sweep +seed=6"
+      "+test=reset_sweep +seed=6",
+      "+test=steered +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -214,6 +214,72 @@ def shifted_identity(east=0, south=0):
     return pose
 
 
+# Depth-steered columns
+
+def steered_pose(flip=False):
+    """Pose whose cell column follows the source depth and whose cell row follows the pixel row.
+    With c3 = 327,680 and c2 = 4 d, one depth in five leaves the divider a remainder of 2^17, half of the
+    divisor's leading power of two. The depth weight of c0, 12,288, has bits 12 and 13 set."""
+    pose = [[32, 0, 12288, -448], [0, 320, 0, 0], [0, 0, 4, 0], [0, 0, 0, 5]]
+    if flip:
+        pose[1] = [0, -320, 0, 319]
+    model.check_pose(pose)
+    return pose
+
+
+def steered_range(pose, x, column):
+    """Depths that a sample at pixel column x sends to a cell column."""
+    c3 = 65536 * pose[3][3]
+    base = 256 * pose[0][0] * x + 65536 * pose[0][3]
+    weight = pose[0][2]
+    low = -((base - column * c3) // weight)
+    high = -((base - (column + 1) * c3) // weight) - 1
+    return max(low, 0), min(high, model.FAR - 1)
+
+
+def steered_scene(seed, flip=False, marked=()):
+    """Every sample lands on a random column of its row's cell row, so every lane misses its buffer on
+    most samples. Half of the rows give all lanes one column sequence, so lanes evict the same cell at the
+    same time. The marked columns (cell row 63) are met by lane 0 only as the last twelve samples of row 255,
+    or, flipped, as the first twelve samples of row 0, where they carry their column's deepest value."""
+    rng = np.random.default_rng(seed)
+    pose = steered_pose(flip)
+    depth = np.zeros((model.SOURCE_SIZE, model.SOURCE_SIZE), dtype=np.int64)
+    marked = list(marked)
+    edge_rows = range(0, 4) if flip else range(model.SOURCE_SIZE - 4, model.SOURCE_SIZE)
+    free = [column for column in range(model.GRID_SIZE) if column not in marked]
+
+    # Draw a column for every sample, then a depth inside it
+    for y in range(model.SOURCE_SIZE):
+        shared = rng.integers(0, model.GRID_SIZE, model.STRIP_WIDTH) if rng.random() < 0.5 else None
+        for lane in range(model.LANES):
+            columns = shared if shared is not None else rng.integers(0, model.GRID_SIZE, model.STRIP_WIDTH)
+            for step in range(model.STRIP_WIDTH):
+                x = model.STRIP_WIDTH * lane + step
+                column = int(columns[step])
+
+                # Leave the marked cells to lane 0's own samples
+                if y in edge_rows and column in marked:
+                    column = free[int(rng.integers(0, len(free)))]
+                low, high = steered_range(pose, x, column)
+                depth[y, x] = rng.integers(low, high + 1)
+
+    # Place the marked columns in lane 0
+    for index, column in enumerate(marked):
+        if flip:
+            x, y = index, 0
+            depth[y, x] = steered_range(pose, x, column)[1]
+        else:
+            x, y = model.STRIP_WIDTH - len(marked) + index, model.SOURCE_SIZE - 1
+            depth[y, x] = rng.integers(*steered_range(pose, x, column))
+    return depth, pose
+
+
+def steered_marks(seed):
+    rng = np.random.default_rng(seed)
+    return [int(column) for column in rng.permutation(model.GRID_SIZE)[:12]]
+
+
 # Case list
 
 def case_list():
@@ -233,6 +299,8 @@ def case_list():
         ("frame_a", lambda: (room, head_pose(yaw=1.0))),
         ("frame_b", lambda: (room, head_pose(pitch=-1.5, translation=(0.0, 0.004, 0.0)))),
         ("frame_c", lambda: (room, head_pose(yaw=-0.7, translation=(0.005, 0.0, 0.003)))),
+        ("steered", lambda: steered_scene(106, marked=steered_marks(107))),
+        ("steered_flip", lambda: steered_scene(108, flip=True, marked=steered_marks(107))),
     ]
 
 

@@ -4,7 +4,7 @@
 
 module nara_occ_tb;
 
-  localparam int CASES = 11;
+  localparam int CASES = 13;
   localparam int BEATS = 8192;
   localparam int CELLS = 4096;
   localparam int IDENTITY = 0;
@@ -18,6 +18,8 @@ module nara_occ_tb;
   localparam int FRAME_A = 8;
   localparam int FRAME_B = 9;
   localparam int FRAME_C = 10;
+  localparam int STEERED = 11;
+  localparam int STEERED_FLIP = 12;
 
   localparam logic [5:0] ADDR_CONTROL = 6'h10;
   localparam logic [5:0] ADDR_COMMIT = 6'h11;
@@ -1821,6 +1823,29 @@ module nara_occ_tb;
     end
   end
 
+  // Depth steers every sample to a random column, so most samples evict and the evictions hold back the
+  // tiles and the source. The second frame's first samples meet the cells that the first frame left last.
+  task automatic run_steered_frame(int case_id, int frame_number);
+    longint beat_cycles;
+    run_frame(case_id, 0, frame_number);
+    beat_cycles = last_beat_cycle - frame_start_cycle + 1;
+    note($sformatf("%s: %0d beats took %0d cycles", case_names[case_id], BEATS, beat_cycles));
+    if (beat_cycles < BEATS + BEATS / 4)
+      fail($sformatf("%s: %0d beats took only %0d cycles, so the evictions hardly held back the source",
+                     case_names[case_id], BEATS, beat_cycles));
+  endtask
+
+  initial begin : test_steered
+    while (!test_go)
+      @(posedge clk);
+    if (test_name == "steered") begin
+      ring_background_percent = 10;
+      run_steered_frame(STEERED, 1);
+      run_steered_frame(STEERED_FLIP, 2);
+      test_done = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------------------------
   // Main sequence
 
@@ -1836,6 +1861,8 @@ module nara_occ_tb;
     case_names[FRAME_A] = "frame_a";
     case_names[FRAME_B] = "frame_b";
     case_names[FRAME_C] = "frame_c";
+    case_names[STEERED] = "steered";
+    case_names[STEERED_FLIP] = "steered_flip";
 
     // Read the run's settings
     test_name = "workload";
@@ -1975,6 +2002,7 @@ module nara_occ_tb;
       "pose_wait": run_cases = '{IDENTITY, FAR_DEPTHS};
       "ring_reset": run_cases = '{HOLES, SKY_YAW, RECENTRE};
       "reset_sweep": run_cases = '{IDENTITY, SHIFT_SOUTH};
+      "steered": run_cases = '{STEERED, STEERED_FLIP};
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
