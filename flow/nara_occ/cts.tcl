@@ -1,6 +1,9 @@
 # Top clock settings
 
 # Route the clock on M5 to M7, above the tiles' own layers
+# With the M6 estimate, the registers' latest clock came 80 ps later at global route (run r05a), since upright
+# wires go on M5, whose resistance is 1.6 times M6's. build_clock_tree estimates the top's clock wires with the
+# mean of M5 and M6 instead. With M6 and M7 alone, global routing did not clear its overflow (run r05b).
 set clock_min_layer M5
 set clock_max_layer M7
 set clock_rc_layer M6
@@ -283,6 +286,9 @@ proc build_clock_tree {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set trunk_boxes [macro_boxes 1.0]
+
+    # Estimate clock wires with the mean of M5 and M6, in kohm and fF per um
+    set_wire_rc -clock -resistance 0.01558 -capacitance 0.1739
     set core [$block getCoreArea]
     set core_box [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
                       [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]

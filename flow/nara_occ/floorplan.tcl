@@ -27,8 +27,38 @@ if {[dict size $tiles] != 8 || [dict size $build_banks] != 8 || [dict size $cull
 set tile_master_db [[dict get $tiles 0] getMaster]
 set tile_width [expr {double([$tile_master_db getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master_db getHeight]) / $dbu}]
-set channel_x [snap $tile_channel $site_width]
-set channel_y [snap $tile_channel $row_height]
+# The tiles' pins lie on their own routing tracks, so each tile sits on the top's tracks too: its origin and the
+# tile pitch are multiples of the pin layers' track pitches as well as of the site and row. Off them, the router
+# found no access point for some pins (DRT-0073).
+proc common_step {a b} {
+    global dbu
+    set x [expr {round($a * $dbu)}]
+    set y [expr {round($b * $dbu)}]
+    set g [expr {$x}]
+    set h [expr {$y}]
+    while {$h} {
+        set t [expr {$g % $h}]
+        set g $h
+        set h $t
+    }
+    return [expr {double($x / $g * $y) / $dbu}]
+}
+set tech [ord::get_db_tech]
+set track_x [expr {double([[$tech findLayer $pin_layer_vertical] getPitch]) / $dbu}]
+set track_y [expr {double([[$tech findLayer $pin_layer_horizontal] getPitch]) / $dbu}]
+set grid_x [common_step $site_width $track_x]
+set grid_y [common_step $row_height $track_y]
+# The smallest point at or above value on the site or row grid from the core edge and on the track grid
+proc on_both_grids {value base step track} {
+    set point [expr {$base + ceil(($value - $base) / $step - 1e-6) * $step}]
+    while {abs($point / $track - round($point / $track)) > 1e-6} {
+        set point [expr {$point + $step}]
+    }
+    return $point
+}
+set channel_x [expr {[snap [expr {$tile_width + $tile_channel}] $grid_x] - $tile_width}]
+set channel_y [expr {[snap [expr {$tile_height + $tile_channel}] $grid_y] - $tile_height}]
+puts [format "Tile channels %.3f um across and %.3f um up, on grids of %.3f and %.3f um" $channel_x $channel_y $grid_x $grid_y]
 set array_width [expr {4 * $tile_width + 3 * $channel_x}]
 set array_height [expr {2 * $tile_height + $channel_y}]
 set core_width [snap [expr {$array_width + 2 * $edge_margin}] [expr {10 * $site_width}]]
@@ -53,9 +83,11 @@ proc place_at {inst x y orient} {
 }
 
 # Place the lanes in two rows of four
-# Lane k sits in column k div 2 and row k mod 2, row 0 to the south. Tile edges stay on the site and row grid.
-set array_x [expr {$core_margin + [snap [expr {($core_width - $array_width) / 2}] $site_width]}]
-set array_y [expr {$core_margin + [snap $south_strip $row_height]}]
+# Lane k sits in column k div 2 and row k mod 2, row 0 to the south. Tile edges stay on the site and row grid
+# and on the pin layers' tracks.
+set array_x [on_both_grids [expr {$core_margin + ($core_width - $array_width) / 2 - 2 * $site_width}] $core_margin \
+                 $site_width $track_x]
+set array_y [on_both_grids [expr {$core_margin + $south_strip}] $core_margin $row_height $track_y]
 set tile_pitch_x [expr {$tile_width + $channel_x}]
 set tile_pitch_y [expr {$tile_height + $channel_y}]
 dict for {lane inst} $tiles {
