@@ -85,12 +85,17 @@ are also its supply pins.
 Top
 ~~~
 
-The tiles form two rows of four with 12 um channels. Lane k sits in column k div 2 and row k mod 2, row 0 to the
-south. Above the array a band of 60.48 um holds the twelve macros in one row, from west to east build banks 0
-to 3, cull banks 0 to 3 and build banks 4 to 7, so build banks 2c and 2c+1 sit above tile column c and the cull
-banks sit under the cull port at the centre of the north edge. The banks go in pairs whose pin edges face each
-other across a gap that holds the logic of both. A south strip of 10.8 um carries the ingress and the sample
-distribution.
+The tiles form two rows of four with channels of 11.88 um across and 10.80 um up. Lane k sits in column k div 2
+and row k mod 2, row 0 to the south. Above the array a band of 60.48 um holds the twelve macros in one row, from
+west to east build banks 0 to 3, cull banks 0 to 3 and build banks 4 to 7, so build banks 2c and 2c+1 sit above
+tile column c and the cull banks sit under the cull port at the centre of the north edge. The banks go in pairs
+whose pin edges face each other across a gap that holds the logic of both. A south strip of about 10.8 um
+carries the ingress and the sample distribution.
+
+Each tile's pins lie on the tile's own routing tracks, so the tiles sit on the top's tracks as well as on its site
+and row grid: the tile origins and pitches are multiples of 0.432 um across (the 0.054 um site and the 0.048 um
+M5 track) and 2.16 um up (the 0.27 um row and the 0.048 um M4 track). With the tiles half a track off, the router
+found no access point for a pose pin of each south-row tile (DRT-0073, run r05).
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -98,18 +103,21 @@ distribution.
    * - Item
      - Derivation
      - Size
-   * - tile array width
-     - 4 x 59.40 + 3 x 12 (on the site grid)
-     - 273.6 um
-   * - tile array height
-     - 2 x 116.64 + 12 (on the row grid)
-     - 245.2 um
+   * - tile
+     - the tile's core at 58% of its scan netlist's cell area, 1:2, plus 1.08 um at each side
+     - 59.40 x 116.64 um
+   * - tile pitch
+     - tile plus at most 12 um, down to the 0.432 um and 2.16 um grids
+     - 71.28 x 127.44 um
+   * - tile array
+     - 3 pitches plus a tile across, 1 pitch plus a tile up
+     - 273.24 x 244.08 um
    * - core
-     - array plus 6.48 um at each side, south strip 10.8 um, band 60.48 um
-     - 286.2 x 316.4 um
+     - array plus 6.48 um at each side, south strip 10.8 um, band 60.48 um, down to 10 sites and 2 rows
+     - 286.20 x 315.36 um
    * - die
      - core plus 1.08 um at each side
-     - 288.4 x 318.6 um
+     - 288.36 x 317.52 um
 
 The die is larger than the first estimate of 250 x 290 um because the tile is. The clock and the source stream
 enter at the south-west corner, the cull port is on the north edge, and the ring and scan pins are on the west
@@ -119,9 +127,10 @@ Clocking
 --------
 
 ``clk`` enters at the south-west corner. Every flop of both levels must see it within 595 ps of the corner pin,
-with at most 100 ps of skew. The budget is 260 ps for the top's trunk to each tile's clock pin and 200 ps
-inside the tile, and the top's own flops and the SRAM clock pins are balanced to the same total. That leaves
-135 ps of the insertion limit for the difference between the corners and for the tree inside the band.
+with at most 100 ps of skew. The tile's own tree takes about 250 ps, so the top's trunk brings each tile's
+clock pin to about 310 ps at SS, and the top's own flops and the SRAM clock pins are balanced to the tiles'
+mean. The rest of the insertion limit is kept for routed clock wires and for the latest branch, the hole fill's
+608 registers behind one clock gate.
 
 The routed tile's tree (run r05a) reaches its 3,522 flops 233 to 267 ps after its clock pin at SS, with 34 ps of
 skew. A trial of the stock tree builder at the top brought the tile pins to 368 to 410 ps and clocked the
@@ -174,4 +183,37 @@ IR drop
 The limit of 3% per rail is shared as 0.4% inside a tile and 2.6% in the top, because the drops of the two
 levels add. The analysis takes 5 mW for each build bank and 7 mW for each cull bank, and the bumps at a 40 um
 pitch over the whole macro as its sources (``make nara_occ-power-sources``). The band carries about 5 W/mm2, so
-its M8 and M9 straps are widened to 2 um. No drop has been computed yet.
+its M8 and M9 straps are widened to 2 um. signoff/nara_occ.power.toml holds the feed points, three on the M9
+strap under each bump, written from the floorplan database.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in this section and in the README. Coverage, which the
+sign-off command measures on the bench runs in CI, stands at 100% of lines and branches on the tile and 99.1% of lines
+and 98.5% of branches on the top, and no mutant survives at either level (CI run of commit 49b14f5). After the freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+At the freeze the outlines are those that the 58% tile utilization gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core
+     - Die
+     - Derivation
+   * - ``occ_tile``
+     - 57.24 x 114.48 um
+     - 59.40 x 116.64 um
+     - scan netlist cell area 3,815 um2 / 0.58 = 6,578 um2, 1:2, on the site and row grid, 1.08 um margins
+   * - ``nara_occ``
+     - 286.20 x 315.36 um
+     - 288.36 x 317.52 um
+     - the tile array of the Top outline table, edge margins 6.48 um, south strip 10.8 um, band 60.48 um
+
+The crossbar's grant is registered. The one-cycle loop from a lane FIFO's read pointer through the bank decode
+and an arbiter back to every read pointer was the top's worst path (-56.6 ps placed, -139 ps at global route after
+repair, run r05a). A granted head is now popped in the next cycle and does not request meanwhile, so a lane is
+granted at most every other cycle. The workload takes 8,241 cycles (goal 8,300), and the top places with +73.0 ps
+(run r05b).

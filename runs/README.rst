@@ -141,6 +141,50 @@ the run reaches the stage that measures them.
      - 26,610
      - 3,559
      - r04
+   * - r05a
+     - occ_tile
+     - GDS and sign-off, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 26,610
+     - 3,559
+     - r05
+   * - r05a
+     - nara_occ
+     - global route, stopped at -139.4 ps after repair
+     - -139.4
+     - -11,936
+     -
+     - 0
+     -
+     - 28,699
+     - 4,154
+     - r05
+   * - r05b
+     - nara_occ
+     - global route, stopped with overflow (clock on M6 and M7)
+     - +10.1 (tree)
+     - 0
+     - +1.2 (tree)
+     - not cleared
+     -
+     - 28,869
+     - 4,180
+     - r05
+   * - r05c
+     - nara_occ
+     - global route, stopped before repair
+     - -761.6
+     - -131,114
+     - -255.1
+     - 0
+     -
+     - 28,869
+     - 4,180
+     - r05
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

@@ -25,7 +25,7 @@ foreach lib [concat [cell_libs SS {L R SL}] $sram_libs] {
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design nara_occ
-set tiles [get_cells u_lane*]
+set tiles [get_cells -filter "ref_name == occ_tile" *]
 puts "clock_tree: linked nara_occ with [llength $tiles] tile instances"
 if {[llength $tiles] != 8} {
     report_failure "[llength $tiles] tile instances, 8 expected"

@@ -14,7 +14,9 @@ proc fail {message} {
 
 # Read the corner's cells and macros
 source flow/common/platform.tcl
-source $platform_dir/liberty_suppressions.tcl
+if {[info commands suppress_message] ne ""} {
+    source $platform_dir/liberty_suppressions.tcl
+}
 foreach lib [concat [cell_libs $corner {L R SL}] $sram_libs] {
     if {![file exists $lib]} {
         fail "missing $lib"
@@ -26,7 +28,7 @@ foreach lib [concat [cell_libs $corner {L R SL}] $sram_libs] {
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design nara_occ
-set tiles [get_cells u_lane*]
+set tiles [get_cells -filter "ref_name == occ_tile" *]
 if {[llength $tiles] != 8} {
     fail "[llength $tiles] tile instances linked, 8 expected"
 }
@@ -52,7 +54,7 @@ if {[info exists ::env(EXTRA)] && $::env(EXTRA) ne ""} {
 # The worst endpoint must be met
 set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {slew cap} \
+report_checks -path_delay $side -sort_by_slack -group_path_count 10 -format full_clock_expanded -fields {slew cap} \
     > $work/$mode.$corner.$check.rpt
 set failing [sta::endpoint_violation_count $side]
 puts [format "flat_timing: %s %s %s: worst slack %.1f ps, total negative slack %.1f ps, %d failing endpoints" \

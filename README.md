@@ -6,38 +6,51 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r03_nara_occ_place.png" width="260" alt="nara_occ after placement: eight tiles, the SRAM band in the north">
+<img src="runs/img/r05_occ_tile_final.png" width="120" alt="occ_tile after routing">
 
-**Status: not signed off.** The lane tile `occ_tile` is signed off on its own (SIGNOFF PASS, run r04b).
-The top `nara_occ` is synthesized and placed at 943 ps, but its clock tree, routing, GDS and sign-off run have
-not been made, so the macro as a whole is open. Figures come from commit `fa8a73f` and the runs named.
+**Status: not signed off.** The lane tile `occ_tile` is signed off on its own (SIGNOFF PASS, run r05a). The
+top `nara_occ` has its own clock trunk and passes timing with placement estimates after the clock tree, but it is
+not routed yet: its global routing left the crossbar 139 ps short (r05a), and after the RTL fix the clock trunk
+lost 270 ps on one wire at global route (r05c). The top has no GDS and no whole sign-off run, so the macro as a
+whole is open. The RTL is frozen (see below). Figures come from commit `49b14f5` and the runs named; the layouts
+were built from the same RTL and scripts before the steered bench run was added.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +29.2 ps, hold at FF +4.5 ps, extracted | r04b |
-| Core clock at SS, top | the same | placed WNS -27.0 ps (estimated wires, ideal clocks) | r03 |
-| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,229 cycles | bench `+test=workload` |
+| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +24.2 ps, hold at FF +14.4 ps, extracted | r05a |
+| Core clock at SS, top | the same | after the tree: setup +5.5 ps, hold +1.2 ps (placement estimates, tile views); global route -761.6 ps | r05c |
+| Core clock, flat through both levels | the same | func: setup at SS -13.9 ps, hold at FF -15.1 ps; shift setup +4,431 ps (top with placement estimates, tiles extracted) | r05c |
+| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,241 cycles | bench `+test=workload` |
 | Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
-| Tile cells | 24,000 planned, 48,000 limit | 26,610 after synthesis, 28,416 placed | r04b |
-| Top cells | 15,000 planned, 30,000 limit | 28,699 after synthesis, tiles excluded | r03 |
-| Clock insertion delay | at most 595 ps from the corner pin | tile alone 253 ps from its pin; top tree not built | r04b |
-| Clock skew | at most 100 ps | tile alone 35.7 ps; through both levels not measured | r04b |
-| SLVT share | at most 28% of cells per level | tile 0.30%, top 0% (placed) | r04b, r03 |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.22%; top not measured | r04b |
-| Register placement | each lane register within two rows of its site | 0 rows, with the registers held fixed (r01) | r04b |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` PASS; `nara_occ` not run | r04b |
+| Tile cells | 24,000 planned, 48,000 limit | 26,610 after synthesis, 30,623 placed | r05a |
+| Top cells | 15,000 planned, 30,000 limit | 28,869 after synthesis, tiles excluded | r05b |
+| Clock insertion delay | at most 595 ps from the corner pin | 565.2 ps (top after the tree, placement estimates; tiles routed) | r05c |
+| Clock skew | at most 100 ps | 97.2 ps over 33,940 flops of both levels (same) | r05c |
+| SLVT share | at most 28% of cells per level | tile 0.28%, top 0.32% | r05a, r05c |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.22% (r04b); top not measured | r04b |
+| Register placement | each lane register within two rows of its site | 0 rows, with the registers held fixed (r01) | r05a |
+| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.1% / 98.5%; no surviving mutant | CI, commit `49b14f5` |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` PASS; `nara_occ` not routed | r05a |
 
 ## What is closed and what is open
 
-Closed: the specification and the reference model, the RTL of both levels, the bench (six runs, all pass),
-coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels
-through detailed placement, and the tile from RTL to GDS with a whole sign-off run that passes.
+Closed: the specification and the reference model, the RTL of both levels (frozen), the bench (seven runs, all
+pass), coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both
+levels through the clock tree, and the tile from RTL to GDS with a whole sign-off run that passes. The top's clock
+trunk is placed by script and meets 595 ps and 100 ps through both levels on placement estimates.
 
-Open: the top's clock trunk from the corner pin (the stock tree misses the 595 ps insertion target, see
-`flow/nara_occ/cts.tcl`), its routing, GDS and sign-off run, flat timing across both levels, the top's IR drop,
-and the crossbar's one-cycle grant loop, which is 27 ps short at placement (r03). The lane registers are held
-fixed through repair, so the two-row check cannot yet fail. No whole run of the top exists yet, so
-no miss of it is listed in `signoff/pending`.
+Open, each with its figure in `signoff/pending`: the top's routing, GDS and whole sign-off run in both modes; the
+clock trunk's long wires at global route (one trunk wire took 268 ps at FF after the router's overflow passes,
+r05c); flat timing on the routed top; the top's IR drop. The lane registers are held fixed through repair, so the
+two-row check cannot yet fail. The registered crossbar grant halves a lane's peak eviction rate: the steered bench
+case takes 16,289 cycles for its 8,192 beats (13,183 before), while the workload stays within its goal.
+
+## RTL freeze
+
+The RTL is frozen from commit `49b14f5`. After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The outlines at the freeze, and how the 58% tile utilization gives them, are in
+doc/plan.rst (sections Floorplan and RTL freeze): tile core 57.24 x 114.48 um, die 59.40 x 116.64 um; top core
+286.20 x 315.36 um, die 288.36 x 317.52 um.
 
 ## Using it
 
@@ -50,9 +63,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self-checks, the four-state reset simulation, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the flow of both levels through detailed placement, the
-early sign-off of both levels on their placed databases, the floorplan and scan check, and the scan shift
-simulation of both levels. It ends with a line `N passed, N failed`.
+lock,design,bench,coverage,mutants` on both levels, the flow of both levels through detailed placement (the top
+on the placed tile's abstract), the early sign-off of both levels on their placed databases, the floorplan and
+scan check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
+
+`make signoff` builds both levels to GDS from the checkout, runs `signoff run` on each level, the tile first,
+and then the project's own checks on the routed databases. It takes hours and runs outside CI.
 
 | Command | Result |
 |---|---|
@@ -60,8 +76,9 @@ simulation of both levels. It ends with a line `N passed, N failed`.
 | `make occ_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF) for the top, from the placed tile |
 | `make occ_tile-finish`, `make occ_tile-views` | the tile's clock tree, routing, GDS, netlist, SPEF, and its views from the routed tile |
 | `signoff run signoff/occ_tile.toml` | the tile's whole sign-off run |
-| `make nara_occ-detail_place` | the same for the top, with the tiles as hardened blocks |
-| `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree` | the project's own checks |
+| `make nara_occ-detail_place`, `make nara_occ-finish` | the same for the top, on the routed tile's views |
+| `make nara_occ-power-sources` | writes the top's bump feed points to `signoff/nara_occ.power.toml` |
+| `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Each stage keeps a database in `build/LEVEL/` and runs again only when the content of one of its inputs has
