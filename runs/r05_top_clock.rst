@@ -166,6 +166,14 @@ its placement estimates (``TOP_OUT``). The worst hold path runs from a tile's ev
 tile's view, read as met. The worst setup paths run from ``src_tvalid`` into the ingress (-13.9 ps to ``u_src_ingress/state[0]``): the
 port budgets count from the mean clock arrival, which flat timing takes over the tiles' registers too.
 
+With the core clock redefined at 600 ps
+(``FLAT_EXTRA=tests/cases/checks/flat_timing_fast_clock.tcl``), the check fails as it must: func setup at SS
+-356.9 ps over 18,547 endpoints.
+
+After the steered bench run was added, the r05a tile ran whole again with it (gate-level simulation included)::
+
+    SIGNOFF PASS occ_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
 The clock tree check first failed on this database because it took every cell named ``u_lane*`` for a tile,
 and the top's tie cells carry such names; it now selects the tiles by their cell. Not run on the top: routing,
 GDS, the whole sign-off run, flat timing on extracted wires, and IR drop.
