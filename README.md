@@ -6,12 +6,12 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r05_occ_tile_final.png" width="120" alt="occ_tile after routing">
+<img src="runs/img/r05_nara_occ_cts.png" width="260" alt="nara_occ after the clock tree: eight tiles, the SRAM band in the north">
 
 **Status: not signed off.** The lane tile `occ_tile` is signed off on its own (SIGNOFF PASS, run r05a). The
 top `nara_occ` has its own clock trunk and passes timing with placement estimates after the clock tree, but it is
-not routed yet: its global routing left the crossbar 139 ps short (r05a), and after the RTL fix the clock trunk
-lost 270 ps on one wire at global route (r05c). The top has no GDS and no whole sign-off run, so the macro as a
+not routed yet: its global routing left the crossbar 139 ps short (r05a), and after the RTL fix one clock trunk wire
+took 268 ps at FF at global route (r05c). The top has no GDS and no whole sign-off run, so the macro as a
 whole is open. The RTL is frozen (see below). Figures come from commit `49b14f5` and the runs named; the layouts
 were built from the same RTL and scripts before the steered bench run was added.
 
