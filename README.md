@@ -27,7 +27,7 @@ were built from the same RTL and scripts before the steered bench run was added.
 | Clock insertion delay | at most 595 ps from the corner pin | 565.2 ps (top after the tree, placement estimates; tiles routed) | r05c |
 | Clock skew | at most 100 ps | 97.2 ps over 33,940 flops of both levels (same) | r05c |
 | SLVT share | at most 28% of cells per level | tile 0.28%, top 0.32% | r05a, r05c |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.22% (r04b); top not measured | r04b |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.22% VDD, 0.20% VSS; top not measured | r05a |
 | Register placement | each lane register within two rows of its site | 0 rows, with the registers held fixed (r01) | r05a |
 | Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.1% / 98.5%; no surviving mutant | CI, commit `49b14f5` |
 | Sign-off | SIGNOFF PASS at every level | `occ_tile` PASS; `nara_occ` not routed | r05a |
