@@ -135,7 +135,11 @@ Global routing cleared its overflow only by detours, and one trunk wire took mos
 
 That is 268 ps at FF for the wire from the top trunk's root node to one of its four first-level nodes. The
 stage was stopped before repair, since the limit of -20 ps could not be met, and the top has no routed database.
-The trunk's long wires need routing ahead of the signals, on a rule of their own, before the next run.
+A second global route of the same database, which kept its guides, repeated the 268 ps exactly. The guides of
+the root node's net (``clktrunk_top_out``, four loads) run about 82 um on M3, 37 um on M4 and 17 um on M2 besides
+376 um on M5, 152 um on M6 and 131 um on M7, although the clock's layers are M5 to M7, and their sum is about
+800 um where the four wires need some 600 um. The trunk's long wires therefore need a route of their own on M6 and
+M7 (routed ahead of the signals, or drawn by the script), before the next run.
 
 .. image:: img/r05_nara_occ_cts.png
    :width: 260
