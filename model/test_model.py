@@ -15,7 +15,7 @@ CASES = HERE.parent / "tests" / "cases"
 FAR = 0xFFFF
 IDENTITY = [[65536, 0, 0, 0], [0, 65536, 0, 0], [0, 0, 1024, 0], [0, 0, 0, 1024]]
 ALL_CASES = ["identity", "shift_east", "shift_south", "sky_yaw", "far_depths", "recentre", "holes",
-             "behind", "workload", "frame_a", "frame_b", "frame_c"]
+             "behind", "workload", "frame_a", "frame_b", "frame_c", "steered", "steered_flip"]
 
 passed = 0
 failed = 0
@@ -362,8 +362,22 @@ def check_case_files():
         _, _, grid, _, stats = read_case("recentre")
         check("case recentre leaves the east columns far", bool(np.all(grid[:, 57:] == FAR)))
         check_sky_case()
+        check_steered_cases()
     except (OSError, ValueError) as error:
         check("case files can be read", False, str(error))
+
+
+def check_steered_cases():
+    # Every sample lands in a cell and most of them evict the lane's buffer entry
+    for name in ("steered", "steered_flip"):
+        depth, pose, grid, build, stats = read_case(name)
+        check(f"case {name} keeps every sample", stats[1] == 65536, f"{stats[1]}")
+        check(f"case {name} leaves no cell far", stats[2] == 0 and bool(np.all(grid < FAR)), f"{stats[2]}")
+        check(f"case {name} evicts on more than half of the samples", stats[0] > 65536 // 2, f"{stats[0]}")
+    _, pose_a, _, build_a, _ = read_case("steered")
+    _, pose_b, _, build_b, _ = read_case("steered_flip")
+    check("cases steered and steered_flip differ only in the pose's row terms",
+          pose_a[0] == pose_b[0] and pose_a[2:] == pose_b[2:] and pose_a[1] != pose_b[1])
 
 
 def check_sky_case():
