@@ -1,28 +1,48 @@
 # Routing
 
 source flow/common/corners.tcl
+source flow/common/clock_balance.tcl
 source flow/$level/cts.tcl
 open_stage $build/4_cts.odb
 set_dont_use [concat $dont_use_cells $post_tree_dont_use]
+source flow/route_layers.tcl
 
-# Route signals on M2 up to the level's top layer and the clock on its own layers
-set_routing_layers -signal $min_signal_layer-$max_layer -clock $clock_min_layer-$clock_max_layer
+# Find the pins' access points
+pin_access
 
-# Reserve most of M2 and M3 for pin access
-# With 0.3 there, global routing kept M4 and M5 under a quarter full, and detailed routing was left with about
-# 2,000 M2 end-of-line and spacing markers after three passes.
-set top_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
-foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15} {
-    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= $top_level} {
-        set_global_routing_layer_adjustment $layer $adjustment
+# Route the level's clock trunk on its own first, where it names one, from a copy of the database with the same
+# access points, and hold the trunk's buffers in place
+if {[info procs trunk_nets] ne ""} {
+    write_db $build/5_0_pin_access.odb
+    exec openroad -no_init -exit flow/trunk_route.tcl > $build/logs/5_0_trunk_route.log 2>@1
+    file delete $build/5_0_pin_access.odb
+    foreach inst [trunk_cells] {
+        $inst setPlacementStatus FIRM
     }
 }
 
 # Route globally
-pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# Give the trunk back its own routes; an empty incremental round writes them into the guides
+if {[info procs trunk_nets] ne ""} {
+    read_global_route_segments $build/5_0_trunk.segments
+    global_route -start_incremental
+    global_route -end_incremental
+}
 estimate_parasitics -global_routing
 report_corners 5_1_global_route_before_repair
+
+# Balance the clock again on the routed wires, where the level asks for it
+# The top's trunk was balanced on estimated wires, and routing moves each branch by its own detours.
+if {[info procs balance_routed_clock] ne ""} {
+    global_route -start_incremental
+    balance_routed_clock
+    legalize
+    global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_balance.rpt
+    estimate_parasitics -global_routing
+    report_corners 5_1_global_route_balanced
+}
 
 # Repair slew, setup and hold on the routed wires
 repair_design

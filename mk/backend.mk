@@ -9,7 +9,8 @@ BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/c
 
 # Global and detailed routing
 %-route: %-cts FORCE
-	$(RUN) $* route build/$*/5_route.odb build/$*/4_cts.odb flow/route.tcl flow/$*/cts.tcl \
+	$(RUN) $* route build/$*/5_route.odb build/$*/4_cts.odb flow/route.tcl flow/route_layers.tcl \
+	    flow/trunk_route.tcl flow/$*/cts.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/route.tcl
 
 # Fill, final database, extraction, netlist and GDS

@@ -14,12 +14,15 @@ set hold_margin 10
 set post_tree_dont_use {*_SL}
 
 # Trunk cells and spacing
-# A BUFx16f takes 25 to 60 ps at SS with up to about 170 um of M6 and four loads, so repeaters go in only
-# where a trunk wire would be longer; this keeps them out of the first level of the top trunk, whose wires
-# run about 160 um.
+# Every long trunk wire is a two-pin net with a repeater at least every trunk_repeat_um, and a node that
+# feeds several wires drives a branch buffer beside it for each (branch_um and longer). Global routing
+# detoured the four-load net of the top trunk's first node to 268 ps at FF (run r05c); on a two-pin net of
+# 120 um a detour of half its length adds about 25 ps at SS. Longer pieces are faster: a BUFx16f takes
+# about 35 ps at SS whatever its wire, and with 70 um pieces the trunk took 0.5 ps/um.
 set trunk_cell BUFx16f_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
-set trunk_repeat_um 170.0
+set trunk_repeat_um 120.0
+set branch_um 20.0
 # Top registers and clock gates per tap, and the rounds of the clustering that groups them
 set top_sinks_per_tap 140
 set gates_per_tap 10
@@ -115,6 +118,16 @@ proc inst_xy {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Give the output net of a driver, made if it has none
+proc driver_net {driver} {
+    set net [[$driver findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        set net [clock_net [$driver getName]_out]
+        [$driver findITerm Y] connect $net
+    }
+    return $net
+}
+
 # Join a driver's output to a load's input over an L-shaped path, horizontal first, with a repeater wherever the
 # wire would run longer than trunk_repeat_um
 proc trunk_wire {from to name} {
@@ -139,14 +152,28 @@ proc trunk_wire {from to name} {
         } else {
             set load $to
         }
-        # A driver with loads already keeps its net
-        set net [[$driver findITerm Y] getNet]
-        if {$net eq "NULL"} {
-            set net [clock_net [$driver getName]_out]
-            [$driver findITerm Y] connect $net
-        }
-        [$load findITerm A] connect $net
+        [$load findITerm A] connect [driver_net $driver]
         set driver $load
+    }
+}
+
+# Join a node to several loads, each long wire from a branch buffer of its own beside the node, so that no long
+# wire shares a net with another; loads within branch_um of the node share its net
+proc fan_out {node loads name} {
+    global trunk_cell branch_um
+    lassign [inst_xy $node] x y
+    set index 0
+    foreach load $loads {
+        lassign [inst_xy $load] lx ly
+        if {[llength $loads] == 1 || abs($lx - $x) + abs($ly - $y) < $branch_um} {
+            trunk_wire $node $load ${name}_$index
+        } else {
+            set branch [trunk_buffer ${name}_br$index $trunk_cell [expr {$x + 1.0 * ($index % 2)}] \
+                            [expr {$y + 1.0 * ($index / 2)}]]
+            [$branch findITerm A] connect [driver_net $node]
+            trunk_wire $branch $load ${name}_$index
+        }
+        incr index
     }
 }
 
@@ -207,7 +234,7 @@ proc split_loads {loads} {
                  [lmap item [lrange $ranked $half end] {lindex $item 0}]]
 }
 
-# Build a trunk by the method of means and medians: a buffer at the centre of the loads, which splits them in
+# Build a trunk by the method of means and medians: a buffer at the middle of the loads, which splits them in
 # four at the medians; every load sits the same number of buffers below the driver, which is the least that
 # drives at most four loads a buffer
 proc mmm_trunk {driver loads name {levels 0}} {
@@ -218,18 +245,16 @@ proc mmm_trunk {driver loads name {levels 0}} {
             incr levels
         }
     }
+    # The node sits at the middle of the loads' bounding box, which bounds the longest wire below it; at their
+    # mean, the first node sat among the SRAMs' taps and the south taps' wires ran back past the head
     set xs [lmap load $loads {lindex [inst_xy $load] 0}]
     set ys [lmap load $loads {lindex [inst_xy $load] 1}]
-    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
     set node [trunk_buffer $name $trunk_cell $cx $cy]
     trunk_wire $driver $node $name
     if {$levels == 1} {
-        set index 0
-        foreach load $loads {
-            trunk_wire $node $load ${name}_$index
-            incr index
-        }
+        fan_out $node $loads $name
         return
     }
     set groups {}
@@ -240,9 +265,18 @@ proc mmm_trunk {driver loads name {levels 0}} {
             }
         }
     }
+    # Each group's subtree starts from a branch buffer beside this node
     set index 0
     foreach group $groups {
-        mmm_trunk $node $group $name$index [expr {$levels - 1}]
+        if {[llength $groups] > 1} {
+            lassign [inst_xy $node] x y
+            set branch [trunk_buffer ${name}_br$index $trunk_cell [expr {$x + 1.0 * ($index % 2)}] \
+                            [expr {$y + 1.0 * ($index / 2)}]]
+            [$branch findITerm A] connect [driver_net $node]
+        } else {
+            set branch $node
+        }
+        mmm_trunk $branch $group $name$index [expr {$levels - 1}]
         incr index
     }
 }
@@ -271,16 +305,18 @@ proc cluster_taps {loads per_tap name} {
 # The tree builder alone would put the SRAMs and tiles on one macro tree and clock them well before the
 # registers, and brought the tile pins to 368-410 ps, so the core clock's trunk is placed here, from the corner
 # pin, and every load of the clock net is moved to a tap of it:
-#   root buffer at the pin
-#   tile trunk: a buffer in the west channel, a node at the middle of the central channel, and from it one node
-#     on the south strip for the south row of tiles and one in the middle channel for the north row; each drives
-#     a tap buffer under the clock pin of each of its four tiles
-#   top trunk: the top's registers in clusters of about top_sinks_per_tap and its clock gates in clusters of
-#     about gates_per_tap, each with a tap buffer at its centre, and a tap beside each SRAM clock pin; a
-#     means-and-medians trunk joins the taps to a head buffer beside the tile trunk's centre node
-# Only the register taps' nets, the gated nets and the ring clock get trees from the tree builder, so that the
-# trunk is not buffered again; its long-wire repair is left off, since it put four more buffers into the
-# trunk's own 150 um wires. balance_clock_tree then delays the early branches.
+#   root buffer at the pin, and a feed up the west channel to a hub in the channel between the rows of tiles,
+#     in the central channel
+#   tile trunk: from the hub, one node on the south strip for the south row of tiles and one beside the hub for
+#     the north row; each drives a tap buffer under the clock pin of each of its four tiles
+#   top trunks: the top's registers in clusters of about top_sinks_per_tap, each with a tap buffer at its
+#     centre, and a tap beside each SRAM clock pin, joined by a means-and-medians trunk to a head buffer
+#     beside the hub; the clock gates in clusters of about gates_per_tap, on a trunk of their own from a
+#     second head, a level shallower
+# Every long wire is a two-pin net (fan_out, trunk_wire). Only the register taps' nets, the gated nets and the
+# ring clock get trees from the tree builder, so that the trunk is not buffered again; its long-wire repair is
+# left off, since it put four more buffers into the trunk's own 150 um wires. balance_clock_tree then delays
+# the early branches.
 proc build_clock_tree {} {
     global sram_masters dbu trunk_boxes core_box trunk_cell tap_cell top_sinks_per_tap gates_per_tap
     set block [ord::get_db_block]
@@ -346,20 +382,18 @@ proc build_clock_tree {} {
     set centre_x [expr {([lindex $tile_xs 3] + [lindex $tile_xs 4]) / 2.0}]
     set south_y [expr {[lindex $row_ys 0] - 4.0}]
     set north_y [expr {[lindex $row_ys 1] - 4.0}]
-    set middle_y [expr {($south_y + $north_y) / 2.0}]
+    # The hub lies in the channel between the rows of tiles, near the middle of the die and of the top's taps
+    set middle_y [expr {$north_y - 2.0}]
     set west_x [expr {([lindex $tile_xs 1] + [lindex $tile_xs 2]) / 2.0}]
     set feed [trunk_buffer clktrunk_tile_feed $trunk_cell $west_x $middle_y]
     set centre [trunk_buffer clktrunk_tile_centre $trunk_cell $centre_x $middle_y]
     trunk_wire $root $feed clktrunk_tile_feed
     trunk_wire $feed $centre clktrunk_tile_centre
+    set row_nodes {}
     foreach row_y $row_ys name {clktrunk_tile_south clktrunk_tile_north} {
         set node [trunk_buffer $name $trunk_cell $centre_x [expr {$row_y - 4.0}]]
-        trunk_wire $centre $node $name
-        set index 0
-        foreach tap [dict get $rows $row_y] {
-            trunk_wire $node $tap ${name}_$index
-            incr index
-        }
+        fan_out $node [dict get $rows $row_y] $name
+        lappend row_nodes $node
     }
 
     # Top taps: the top's registers in clusters, whose trees the tree builder makes, the clock gates in
@@ -376,15 +410,19 @@ proc build_clock_tree {} {
         $iterm connect $net
         lappend sram_taps $tap
     }
-    set taps [concat $register_taps $gate_taps $sram_taps]
     puts "Clock taps: [llength $register_taps] for registers, [llength $gate_taps] for clock gates,\
           [llength $sram_taps] for SRAM clock pins"
 
-    # Top trunk from the tile trunk's centre node, with a head buffer beside it where balancing adds delay
+    # Top trunks from the tile trunk's centre node, each with a head buffer beside it where balancing adds
+    # delay: one to the register and SRAM taps, and one to the clock gates' taps, a level shallower, since a
+    # gate and its own tree come on top of it (the hole fill's window gate was the latest branch, 48 ps past
+    # the balancing cap, in run r05c)
     lassign [inst_xy $centre] x y
     set head [trunk_buffer clktrunk_top_head $trunk_cell $x [expr {$y + 2.0}]]
-    trunk_wire $centre $head clktrunk_top_head
-    mmm_trunk $head $taps clktrunk_top
+    set gate_head [trunk_buffer clktrunk_gate_head $trunk_cell [expr {$x + 1.0}] [expr {$y + 2.0}]]
+    fan_out $centre [concat $row_nodes [list $head $gate_head]] clktrunk_tile_centre
+    mmm_trunk $head [concat $register_taps $sram_taps] clktrunk_top
+    mmm_trunk $gate_head $gate_taps clktrunk_gate
 
     # Nets that get trees: the top taps' nets and every gated net below them, and the ring clock's
     set tree_nets {}
@@ -404,39 +442,6 @@ proc build_clock_tree {} {
         -clk_nets [join $tree_nets " "] \
         -sink_clustering_enable
 
-}
-
-# Delay the top trunk's head until the top's registers meet the tiles' mean insertion
-proc balance_trunk {clock head block_latency rounds} {
-    set block [ord::get_db_block]
-    set added 0
-    for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
-        set times {}
-        dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-            lappend times [sta::time_sta_ui [dict get $corners SS]]
-        }
-        set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set tile_times {}
-        dict for {branch mean} [branch_latencies $clock $block_latency] {
-            if {[[$block findInst [lindex $branch 0]] getMaster] ne "NULL" &&
-                [[[$block findInst [lindex $branch 0]] getMaster] isBlock] &&
-                [dict exists $block_latency [[[$block findInst [lindex $branch 0]] getMaster] getName]]} {
-                lappend tile_times $mean
-            }
-        }
-        set tile_mean [expr {[tcl::mathop::+ {*}$tile_times] / [llength $tile_times]}]
-        puts [format "Trunk balance, round %d: top registers %.1f ps, tile registers %.1f ps" $round $top_mean $tile_mean]
-        if {$tile_mean - $top_mean < 13.5} {
-            break
-        }
-        # A BUFx2 adds about 24 ps at SS
-        for {set count [expr {max(1, int(($tile_mean - $top_mean) / 26.0))}]} {$count > 0} {incr count -1} {
-            delay_pin $head A BUFx2_ASAP7_75t_L clktrunk_delay_$added
-            incr added
-        }
-    }
-    puts "Trunk balance added $added buffers ahead of $head"
 }
 
 # Put a buffer in front of an instance's pin, beside the pin
@@ -520,8 +525,15 @@ proc balance_branches {clock block_latency rounds} {
             if {[info exists ::branch_tap($branch)] && $::branch_tap($branch) in $delayed_taps} {
                 continue
             }
+            # A macro's clock pin is delayed at the input of its own tap: a BUFx2 at the pin drove an SRAM's
+            # 25 fF with a 160 ps slew and took 84 ps
+            set point $branch
+            set inst [[ord::get_db_block] findInst [lindex $branch 0]]
+            if {[[$inst getMaster] isBlock] && [tap_above_branch $branch] ne "root"} {
+                set point [tap_above_branch $branch]
+            }
             lappend delayed_taps $branch
-            delay_pin {*}$branch BUFx2_ASAP7_75t_L clkbalance_${clock}_$added
+            delay_pin {*}$point BUFx2_ASAP7_75t_L clkbalance_${clock}_$added
             incr added
             incr delayed
         }
@@ -534,12 +546,49 @@ proc balance_branches {clock block_latency rounds} {
     puts "Balancing $clock added $added buffers"
 }
 
-# Delay the top's trunk to the tiles' insertion, then each tap, then the early branches of each clock toward
-# its latest one
+# Delay each tap, then the early branches of each clock, toward its latest one
+# An earlier step delayed the top trunk's head until the top's mean met the tiles'; with the trunk from the hub
+# it put 45 ps ahead of every top tap and took the SRAMs' pins past the cap, so balancing now aims only at the
+# latest branch.
 proc balance_clock_tree {} {
     set tile [dict create occ_tile [tile_latency]]
-    balance_trunk clk clktrunk_top_head $tile 12
     balance_taps clk $tile
     balance_branches clk $tile 16
     balance_clock ring_clk {} 6
+}
+
+# Balance the core clock's taps and branches again on the global routes, toward the same capped target
+proc balance_routed_clock {} {
+    set ::clock_parasitics -global_routing
+    set tile [dict create occ_tile [tile_latency]]
+    balance_taps clk $tile
+    balance_branches clk $tile 8
+    set ::clock_parasitics -placement
+}
+
+# Name the core clock trunk's nets: every net that a trunk or tap buffer drives
+# Routing gives them routes of their own ahead of the signals (flow/trunk_route.tcl): routed with the signals,
+# global routing detoured a few of them up to 3.6 times their length and took the latest register from
+# 560 ps to 733 ps (runs r05c, r06a).
+proc trunk_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^clk(trunk|tap)_} [[$iterm getInst] getName]]} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    return $names
+}
+
+# Name the trunk's buffers, which routing holds in place so that their routes stay valid
+proc trunk_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk(trunk|tap)_} [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
 }
