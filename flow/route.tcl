@@ -33,17 +33,6 @@ if {[info procs trunk_nets] ne ""} {
 estimate_parasitics -global_routing
 report_corners 5_1_global_route_before_repair
 
-# Balance the clock again on the routed wires, where the level asks for it
-# The top's trunk was balanced on estimated wires, and routing moves each branch by its own detours.
-if {[info procs balance_routed_clock] ne ""} {
-    global_route -start_incremental
-    balance_routed_clock
-    legalize
-    global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_balance.rpt
-    estimate_parasitics -global_routing
-    report_corners 5_1_global_route_balanced
-}
-
 # Repair slew, setup and hold on the routed wires
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
