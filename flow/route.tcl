@@ -24,9 +24,58 @@ if {[info procs trunk_nets] ne ""} {
 # Route globally
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
-# Give the trunk back its own routes; an empty incremental round writes them into the guides
+# Give the trunk back its own routes: every net's routes are written out, the trunk's replaced by those of its
+# own route, and all read back, since reading routes drops those of every net that the file leaves out; an
+# empty incremental round then writes them into the guides
+proc merge_segments {all trunk merged} {
+    set routes {}
+    set channel [open $trunk r]
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {$name eq ""} {
+            set name $line
+            set block [list $line]
+        } else {
+            lappend block $line
+            if {$line eq ")"} {
+                dict set routes $name [join $block "\n"]
+                set name ""
+            }
+        }
+    }
+    close $channel
+    set input [open $all r]
+    set output [open $merged w]
+    set name ""
+    set replaced 0
+    while {[gets $input line] >= 0} {
+        if {$name eq ""} {
+            set name $line
+            set block [list $line]
+        } else {
+            lappend block $line
+            if {$line eq ")"} {
+                if {[dict exists $routes $name]} {
+                    puts $output [dict get $routes $name]
+                    incr replaced
+                } else {
+                    puts $output [join $block "\n"]
+                }
+                set name ""
+            }
+        }
+    }
+    close $input
+    close $output
+    if {$replaced != [dict size $routes]} {
+        error "route: replaced the routes of $replaced trunk nets, but the trunk route has [dict size $routes]"
+    }
+    puts "Replaced the global routes of $replaced trunk nets"
+}
 if {[info procs trunk_nets] ne ""} {
-    read_global_route_segments $build/5_0_trunk.segments
+    write_global_route_segments $build/5_1_all.segments
+    merge_segments $build/5_1_all.segments $build/5_0_trunk.segments $build/5_1_merged.segments
+    read_global_route_segments $build/5_1_merged.segments
     global_route -start_incremental
     global_route -end_incremental
 }
