@@ -7,11 +7,15 @@ BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/c
 	$(RUN) $* cts build/$*/4_cts.odb build/$*/3_place.odb flow/cts.tcl flow/$*/cts.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/cts.tcl
 
-# Global and detailed routing
-%-route: %-cts FORCE
-	$(RUN) $* route build/$*/5_route.odb build/$*/4_cts.odb flow/route.tcl flow/route_layers.tcl \
-	    flow/trunk_route.tcl flow/$*/cts.tcl \
-	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/route.tcl
+# Global routing with repair, then detailed routing
+%-global_route: %-cts FORCE
+	$(RUN) $* global_route build/$*/5_1_global_route.odb build/$*/4_cts.odb flow/global_route.tcl \
+	    flow/route_layers.tcl flow/trunk_route.tcl flow/$*/cts.tcl \
+	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/global_route.tcl
+
+%-route: %-global_route FORCE
+	$(RUN) $* route build/$*/5_route.odb build/$*/5_1_global_route.odb flow/detail_route.tcl \
+	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/detail_route.tcl
 
 # Fill, final database, extraction, netlist and GDS
 %-finish: %-route FORCE

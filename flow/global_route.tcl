@@ -1,4 +1,4 @@
-# Routing
+# Global routing, and repair on the global routes
 
 source flow/common/corners.tcl
 source flow/common/clock_balance.tcl
@@ -94,28 +94,29 @@ estimate_parasitics -global_routing
 report_corners 5_1_global_route
 write_db $build/5_1_global_route.odb
 
+# Write the worst paths on the global routes, which a later session can only estimate from placement
+report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $build/reports/5_1_setup_endpoints.rpt
+report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded -fields {cap slew fanout} \
+    > $build/reports/5_1_setup_paths.rpt
+report_checks -path_delay min -corner FF -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $build/reports/5_1_hold_endpoints.rpt
+report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_expanded -fields {cap slew fanout} \
+    > $build/reports/5_1_hold_paths.rpt
+
 # Stop here unless timing is nearly met
-# Detailed routing takes most of the stage, and a miss at this point only grows after it.
+# Detailed routing takes most of the route, and a miss at this point only grows after it. The top's first pass
+# goes on at any slack, so that its sign-off run shows every class of miss (run r06c: setup -155.7 ps and hold
+# -41.5 ps here).
 set route_setup_limit 20
 set route_hold_limit 5
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set message [format "global route: setup %.1f ps and hold %.1f ps, limits -%s and -%s ps" \
+                 $setup_wns $hold_wns $route_setup_limit $route_hold_limit]
 if {$setup_wns < -$route_setup_limit || $hold_wns < -$route_hold_limit} {
-    error [format "route: setup %.1f ps or hold %.1f ps at global route is past the limits of -%s and -%s ps" \
-               $setup_wns $hold_wns $route_setup_limit $route_hold_limit]
+    if {$level ne "nara_occ"} {
+        error "$message: detailed routing not started"
+    }
+    puts "$message: routed on regardless, as the top's first pass"
 }
-
-# Route in detail
-detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-# Repair antennas
-# The platform's technology LEF states no antenna rules, so this finds nothing on ASAP7.
-set antenna_nets [check_antennas -report_file $build/reports/5_route_antennas.rpt]
-if {$antenna_nets > 0} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
-    set antenna_nets [check_antennas -report_file $build/reports/5_route_antennas.rpt]
-}
-puts "Nets with antenna violations: $antenna_nets"
-
-write_db $build/5_route.odb
