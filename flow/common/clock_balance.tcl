@@ -49,10 +49,8 @@ proc tap_above {iterm} {
 # Give the mean latency at the slow corner, in ps, of each branch that a buffer can delay
 # A branch is a clock gate's registers, a tap buffer's ungated registers, or a macro's clock pin. A hardened block's pin counts with the
 # mean latency inside the block, given in block_latency by master.
-# Wires are estimated from placement unless clock_parasitics names the global routes (-global_routing).
-set ::clock_parasitics [expr {[info exists ::clock_parasitics] ? $::clock_parasitics : "-placement"}]
 proc branch_latencies {clock block_latency} {
-    estimate_parasitics $::clock_parasitics
+    estimate_parasitics -placement
     set branches {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
         set gate [gate_above [sta::sta_to_db_pin $pin]]

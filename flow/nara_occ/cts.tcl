@@ -557,15 +557,6 @@ proc balance_clock_tree {} {
     balance_clock ring_clk {} 6
 }
 
-# Balance the core clock's taps and branches again on the global routes, toward the same capped target
-proc balance_routed_clock {} {
-    set ::clock_parasitics -global_routing
-    set tile [dict create occ_tile [tile_latency]]
-    balance_taps clk $tile
-    balance_branches clk $tile 8
-    set ::clock_parasitics -placement
-}
-
 # Name the core clock trunk's nets: every net that a trunk or tap buffer drives
 # Routing gives them routes of their own ahead of the signals (flow/trunk_route.tcl): routed with the signals,
 # global routing detoured a few of them up to 3.6 times their length and took the latest register from
