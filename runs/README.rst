@@ -185,6 +185,39 @@ the run reaches the stage that measures them.
      - 28,869
      - 4,180
      - r05
+   * - r06a
+     - nara_occ
+     - clock tree
+     - +20.9
+     - 0
+     - +5.7
+     -
+     -
+     - 28,869
+     - 4,180
+     - r06
+   * - r06c
+     - nara_occ
+     - global route, after repair
+     - -155.7
+     - -1,141
+     - -41.5
+     - 0
+     -
+     - 28,869
+     - 4,180
+     - r06
+   * - r06d
+     - nara_occ
+     - GDS and whole sign-off run
+     - -215.3
+     - -3,830
+     - -24.4
+     - 0
+     - 0
+     - 28,869
+     - 4,180
+     - r06
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

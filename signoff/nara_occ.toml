@@ -43,3 +43,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Clock-domain crossings between the core clock and the ring clock, and the two reset inputs (specification,
+# sections Clocks and resets, Pose transfer)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pose_cdc.pose_ack", "u_pose_cdc.status_req", "u_ring_node.pose_req", "u_ring_node.status_ack"]
+reason = "four-phase request and acknowledge of the pose and status transfers, each a register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.transfer_pose", "u_ring_node.transfer_enables", "u_ring_node.transfer_coef", "u_ring_node.transfer_clear_error"]
+to = ["u_pose_cdc.slot_pose", "u_pose_cdc.pose_enables", "u_pose_cdc.pose_coef", "u_pose_cdc.pose_clear_error"]
+reason = "the ring node holds its transfer register from the request until the acknowledge has fallen; the core takes it through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pose_cdc.status_data"]
+to = ["u_ring_node.status_shadow"]
+reason = "the core holds the status word from the request until the acknowledge has fallen; the ring node loads it when the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "core reset, asynchronous to the core clock, into its reset synchronizer; assertion is synchronized too"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+reason = "ring reset, asynchronous to the ring clock, into its reset synchronizer; assertion is synchronized too"

@@ -6,44 +6,48 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r05_nara_occ_cts.png" width="260" alt="nara_occ after the clock tree: eight tiles, the SRAM band in the north">
+<img src="runs/img/r06_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: not signed off.** The lane tile `occ_tile` is signed off on its own (SIGNOFF PASS, run r05a). The
-top `nara_occ` has its own clock trunk and passes timing with placement estimates after the clock tree, but it is
-not routed yet: its global routing left the crossbar 139 ps short (r05a), and after the RTL fix one clock trunk wire
-took 268 ps at FF at global route (r05c). The top has no GDS and no whole sign-off run, so the macro as a
-whole is open. The RTL is frozen (see below). Figures come from commit `49b14f5` and the runs named; the layouts
-were built from the same RTL and scripts before the steered bench run was added.
+**Status: not signed off.** The lane tile `occ_tile` is signed off on its own (SIGNOFF PASS, run r05a). The top
+`nara_occ` is now routed to GDS with no detailed-routing violation and has been through a whole sign-off run in
+both modes (run r06d, `SIGNOFF FAIL`): 7 checks pass, the rest fail or are open, each in `signoff/pending` with
+its figure. The main misses are setup -215.3 ps and hold -24.4 ps at sign-off, static IR drop 8.4% (limit 2.6%),
+clock slew at TT and skew through both levels (107.2 ps). The RTL is frozen (see below). Top figures come from
+commit `1f7af23` (layout, run r06d); the tile's from commit `49b14f5` (run r05a).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +24.2 ps, hold at FF +14.4 ps, extracted | r05a |
-| Core clock at SS, top | the same | after the tree: setup +5.5 ps, hold +1.2 ps (placement estimates, tile views); global route -761.6 ps | r05c |
-| Core clock, flat through both levels | the same | func: setup at SS -13.9 ps, hold at FF -15.1 ps; shift setup +4,431 ps (top with placement estimates, tiles extracted) | r05c |
+| Core clock at SS, top | the same | routed, sign-off: setup -215.3 ps (82 endpoints), hold at FF -24.4 ps (350 endpoints) | r06d |
+| Core clock, flat through both levels | the same | func: setup at SS -215.3 ps, hold at FF -28.1 ps (589 endpoints); shift setup +4,473 ps; both levels routed and extracted | r06d |
 | Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,241 cycles | bench `+test=workload` |
 | Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
 | Tile cells | 24,000 planned, 48,000 limit | 26,610 after synthesis, 30,623 placed | r05a |
 | Top cells | 15,000 planned, 30,000 limit | 28,869 after synthesis, tiles excluded | r05b |
-| Clock insertion delay | at most 595 ps from the corner pin | 565.2 ps (top after the tree, placement estimates; tiles routed) | r05c |
-| Clock skew | at most 100 ps | 97.2 ps over 33,940 flops of both levels (same) | r05c |
-| SLVT share | at most 28% of cells per level | tile 0.28%, top 0.32% | r05a, r05c |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.22% VDD, 0.20% VSS; top not measured | r05a |
+| Clock insertion delay | at most 595 ps from the corner pin | 593.3 ps, both levels routed and extracted | r06d |
+| Clock skew | at most 100 ps | 107.2 ps over 33,940 flops of both levels (same), missed | r06d |
+| SLVT share | at most 28% of cells per level | tile 0.28%, top 0.29% | r05a, r06d |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.22% VDD, 0.20% VSS; top 8.39% VDD, 7.69% VSS, missed (SRAM power estimated) | r05a, r06d |
 | Register placement | each lane register within two rows of its site | 0 rows, with the registers held fixed (r01) | r05a |
 | Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.1% / 98.5%; no surviving mutant | CI, commit `49b14f5` |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` PASS; `nara_occ` not routed | r05a |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` PASS; `nara_occ` FAIL (7 checks pass) | r05a, r06d |
 
 ## What is closed and what is open
 
 Closed: the specification and the reference model, the RTL of both levels (frozen), the bench (seven runs, all
 pass), coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both
-levels through the clock tree, and the tile from RTL to GDS with a whole sign-off run that passes. The top's clock
-trunk is placed by script and meets 595 ps and 100 ps through both levels on placement estimates.
+levels to GDS, and the tile with a whole sign-off run that passes. The top's clock trunk is placed by script and
+routed on its own ahead of the signals (run r06), and the top is routed with no detailed-routing violation; its
+scan chains shift (`SCAN nara_occ PASS` on the routed database) and its SLVT share is 0.29%.
 
-Open, each with its figure in `signoff/pending`: the top's routing, GDS and whole sign-off run in both modes; the
-clock trunk's long wires at global route (one trunk wire took 268 ps at FF after the router's overflow passes,
-r05c); flat timing on the routed top; the top's IR drop. The lane registers are held fixed through repair, so the
-two-row check cannot yet fail. The registered crossbar grant halves a lane's peak eviction rate: the steered bench
-case takes 16,289 cycles for its 8,192 beats (13,183 before), while the workload stays within its goal.
+Open, each with its figure in `signoff/pending` (run r06d): the top's setup (SRAM read data and crossbar paths,
+-215.3 ps) and hold (ring node, -24.4 ps; -28.1 ps flat at the tile-to-top eviction boundary); its static IR
+drop near the SRAMs (8.4%); clock slew at TT on 38 top clock pins; skew through both levels (107.2 ps); slew on
+seven data pins; the tile's whole run again after the crossbar change. The top's clock-domain crossings are now
+listed and pass on their own, but no whole run has used them. The lane registers are held fixed through repair,
+so the two-row check cannot yet fail. The registered crossbar grant halves a lane's peak eviction rate: the
+steered bench case takes 16,289 cycles for its 8,192 beats (13,183 before), while the workload stays within its
+goal.
 
 ## RTL freeze
 
@@ -74,7 +78,7 @@ and then the project's own checks on the routed databases. It takes hours and ru
 |---|---|
 | `make occ_tile-detail_place` | tile synthesis, scan, floorplan, power grid, pins, placement in `build/occ_tile/` |
 | `make occ_tile-abstract` | the tile's LEF and Liberty (SS, TT, FF) for the top, from the placed tile |
-| `make occ_tile-finish`, `make occ_tile-views` | the tile's clock tree, routing, GDS, netlist, SPEF, and its views from the routed tile |
+| `make occ_tile-finish`, `make occ_tile-views` | the tile's clock tree, global and detailed routing (`-global_route`, `-route`), GDS, netlist, SPEF, and its views from the routed tile |
 | `signoff run signoff/occ_tile.toml` | the tile's whole sign-off run |
 | `make nara_occ-detail_place`, `make nara_occ-finish` | the same for the top, on the routed tile's views |
 | `make nara_occ-power-sources` | writes the top's bump feed points to `signoff/nara_occ.power.toml` |
