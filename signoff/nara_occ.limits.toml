@@ -72,3 +72,8 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_warp_cycles"
 max = 8300
+
+# Outline at RTL freeze: two rows of four tiles with channels of at most 12 um, the SRAM band and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 91561
