@@ -57,7 +57,7 @@ place: occ_tile-detail_place nara_occ-detail_place
 
 %-detail_place: %-repair_design FORCE
 	$(RUN) $* detail_place build/$*/3_place.odb build/$*/3_2_repair_design.odb flow/detail_place.tcl \
-	    constraints/$*.func.sdc $(COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/detail_place.tcl
+	    flow/common/legalize.tcl constraints/$*.func.sdc $(COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/detail_place.tcl
 
 # Tile views for the top, one session for each corner
 occ_tile-abstract: occ_tile-detail_place FORCE

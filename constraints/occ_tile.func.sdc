@@ -37,9 +37,12 @@ set registered_inputs [concat $sample_inputs $pose_inputs $eviction_inputs $test
 set_input_delay {*}$outside -max 560 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 
+# The top clocks its capture registers up to 70 ps after the tile's registers at FF (run r06d), so every
+# output holds for 80 ps past the tile's mean clock arrival. The derivation is in the plan, section Tile hold
+# budgets.
 set registered_outputs [get_ports {smp_credit evt_valid evt_cell[*] evt_depth[*] evt_last scan_out[*]}]
 set_output_delay {*}$outside -max 560 $registered_outputs
-set_output_delay {*}$outside -min 0 $registered_outputs
+set_output_delay {*}$outside -min -80 $registered_outputs
 
 # Scan enable
 # Functional operation holds scan_en low. Its own paths, for shift and for capture, are timed in the shift

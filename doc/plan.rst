@@ -177,6 +177,47 @@ Timing budgets
    * - scan pins
      - 300 ps outside the macro in the functional mode, 4 ns of the 10 ns test cycle in shift
 
+Tile hold budgets
+~~~~~~~~~~~~~~~~~
+
+The top captures the tile's outputs in registers that are clocked later than the tile's own, because the top's
+registers hang deeper on the trunk than the tiles' clock pins. A minimum output delay of 0 assumed the reverse,
+and flat timing of run r06d failed hold at FF by 28.1 ps on 589 paths from the tiles' eviction registers into the
+top's eviction stage. The worst of them gives the budget:
+
+.. list-table:: Eviction boundary at FF, run r06d (ps)
+   :header-rows: 1
+
+   * - Item
+     - Flat timing
+     - Tile alone
+   * - tile clock pin to launch register
+     - 119.4
+     - 128.6
+   * - launch register to output pin
+     - 46.7
+     - 50.9
+   * - top capture register, after the tile clock pin
+     - 196.5
+     -
+   * - clock reconvergence credit
+     - -15.2
+     -
+   * - hold time and uncertainty
+     - 12.9
+     - 8.0
+
+Flat timing needs the data 194.2 ps after the tile's clock pin and sees it at 166.1 ps. Alone, with an ideal
+clock at its pin, the tile sees the same data 13.5 ps later (179.5 ps), and its reference register, near the
+tiles' mean clock arrival, is clocked at 130.1 ps. The tile must therefore hold its outputs until
+194.2 + 13.5 - 130.1 - 8.0 = 70 ps after the reference, and the minimum output delay is set to -80 ps, which
+leaves about 10 ps for the top's clock balancing after routing. The budget costs the tile about 30 ps of delay
+at FF on each registered output, against 300 ps of setup slack on those paths.
+
+The tile's timing views carry nominal delays. A view has one arc for setup and hold, so a view written with the
+late derate gave the top a clock-to-output 27 ps too late at FF, and the top's own hold repair did not see the
+boundary paths. The top derates the view's arcs like every other cell.
+
 IR drop
 -------
 

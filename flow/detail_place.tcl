@@ -1,19 +1,18 @@
 # Detailed placement
 
 source flow/common/open.tcl
+source flow/common/legalize.tcl
 open_stage $build/3_2_repair_design.odb
 
-# Legalize around the lane registers, which stay firm on their sites until now
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Release the lane registers to later stages
+# Release the lane registers from their scripted sites, then legalize within their row limit
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
     }
 }
+legalize
+optimize_mirroring
+check_placement -verbose
 
 # Join the new cells to the supplies
 global_connect

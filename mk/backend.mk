@@ -1,6 +1,6 @@
 # Clock tree, routing, finishing and hand-off views
 
-BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/clock_balance.tcl
+BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/legalize.tcl flow/common/clock_balance.tcl
 
 # Clock tree and repair after it
 %-cts: %-detail_place FORCE

@@ -45,7 +45,7 @@ step vt-occ_tile make --no-print-directory check-vt LEVEL=occ_tile STAGE=6_final
 step vt-nara_occ make --no-print-directory check-vt LEVEL=nara_occ STAGE=6_final
 step clock-tree make --no-print-directory check-clock-tree
 step flat-timing make --no-print-directory check-flat-timing
-step register-columns make --no-print-directory occ_tile-register-check
+step register-columns env DATABASE=build/occ_tile/6_final.odb make --no-print-directory occ_tile-register-check
 step xprop make --no-print-directory check-xprop
 
 echo

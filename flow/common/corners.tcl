@@ -102,36 +102,4 @@ proc report_corners {name} {
     puts "$name:\n[exec cat $file]"
 }
 
-# Set the lane registers firm on their scripted sites, and give back the list of them
-proc hold_lane_registers {} {
-    global build
-    set held {}
-    if {![file exists $build/register_sites.tsv]} {
-        return $held
-    }
-    set block [ord::get_db_block]
-    set sites [open $build/register_sites.tsv r]
-    gets $sites
-    while {[gets $sites line] >= 0} {
-        set inst [$block findInst [lindex [split $line "\t"] 0]]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-    close $sites
-    return $held
-}
-
-proc release_lane_registers {held} {
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Legalize new and resized cells around the lane registers
-proc legalize {} {
-    set held [hold_lane_registers]
-    detailed_placement
-    release_lane_registers $held
-}
+source flow/common/legalize.tcl
