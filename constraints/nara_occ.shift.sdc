@@ -65,8 +65,8 @@ set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Resets
-# Both resets are asserted asynchronously, reach the port readies through a gate and are released through
-# two-flop synchronizers, so each is bounded to one shift period from its pin and has no hold check.
+# Each reset pin feeds only the first stage of its two-flop synchronizer, which takes both assertion and
+# release, so each is bounded to one shift period from its pin and has no hold check.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
