@@ -16,35 +16,35 @@ The first synthesis ran at the SS corner with LVT cells and 943 ps (``make occ_t
 
    * - Level
      - Planned cells
-     - Limit
+     - Logic cell limit
      - Synthesized cells
      - Flops
      - Clock gates
      - Cell area
    * - ``occ_tile`` (16-entry buffer)
      - 24,000
-     - 48,000
+     - 72,000
      - 30,125
      - 3,686
      - 57
      - 4,143 um2
    * - ``occ_tile`` (12-entry buffer)
      - 24,000
-     - 48,000
+     - 72,000
      - 29,637
      - 3,563
      - 53
      - 4,060 um2
    * - ``occ_tile`` (12 entries, divider steps flattened)
      - 24,000
-     - 48,000
+     - 72,000
      - 26,610
      - 3,522
      - 53
      - 3,559 um2
    * - ``nara_occ`` without the tiles
      - 15,000
-     - 30,000
+     - 45,000
      - 28,699
      - 6,765
      - 106
@@ -60,8 +60,12 @@ through their ports were never folded. With the steps flattened into their stage
 
 The top is 91% over its estimate. The eviction crossbar (about 5,800 cells, eight FIFOs of eight 29-bit entries
 and eight arbiters), the hole fill (about 5,700) and the pose transfer, whose shadow, transfer, holding and
-pending registers each hold 292 bits, make up most of it. The planned top size is set again to 29,000 cells,
-which leaves little margin below the limit of 30,000. Neither level was padded or cut.
+pending registers each hold 292 bits, make up most of it. The planned top size is set again to 29,000 cells.
+Neither level was padded or cut.
+
+The limits' ``cells`` setting (48,000 for the tile, 30,000 for the top) is a planned count. The structure check
+allows 1.5 times it in logic cells, with buffers and ties left out: 72,000 in a tile and 45,000 in the top.
+Registers that are added for timing count as function.
 
 Floorplan
 ---------

@@ -22,8 +22,8 @@ commit `1f7af23` (layout, run r06d); the tile's from commit `49b14f5` (run r05a)
 | Core clock, flat through both levels | the same | func: setup at SS -215.3 ps, hold at FF -28.1 ps (589 endpoints); shift setup +4,473 ps; both levels routed and extracted | r06d |
 | Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,241 cycles | bench `+test=workload` |
 | Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
-| Tile cells | 24,000 planned, 48,000 limit | 26,610 after synthesis, 30,623 placed | r05a |
-| Top cells | 15,000 planned, 30,000 limit | 28,869 after synthesis, tiles excluded | r05b |
+| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,623 placed | r05a |
+| Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 28,869 after synthesis, tiles excluded | r05b |
 | Clock insertion delay | at most 595 ps from the corner pin | 593.3 ps, both levels routed and extracted | r06d |
 | Clock skew | at most 100 ps | 107.2 ps over 33,940 flops of both levels (same), missed | r06d |
 | SLVT share | at most 28% of cells per level | tile 0.28%, top 0.29% | r05a, r06d |
