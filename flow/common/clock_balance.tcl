@@ -80,6 +80,7 @@ proc branch_latencies {clock block_latency} {
             }
         }
     }
+    set ::branch_latest [dict map {branch times} $branches {tcl::mathfunc::max {*}$times}]
     return [dict map {branch times} $branches {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
 
@@ -107,6 +108,7 @@ proc delay_pin {inst_name pin_name cell name} {
 proc balance_clock {clock block_latency rounds} {
     set means [branch_latencies $clock $block_latency]
     set target [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [tcl::mathfunc::max {*}[dict values $::branch_latest]]
     set added 0
     for {set round 0} {$round < $rounds} {incr round} {
         set delayed 0
@@ -117,6 +119,10 @@ proc balance_clock {clock block_latency rounds} {
         foreach branch $order {
             set mean [dict get $means $branch]
             if {$branch eq "root" || $target - $mean < 13.5} {
+                continue
+            }
+            # Leave a branch whose latest register would pass the clock's latest
+            if {[dict get $::branch_latest $branch] + 24.0 > $latest} {
                 continue
             }
             # A gate below a tap that is delayed in this round moves with it
