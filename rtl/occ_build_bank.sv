@@ -35,6 +35,8 @@ module occ_build_bank (
   logic        write_enable;
   logic [63:0] write_mask;
   logic [63:0] write_data;
+  logic        fill_load;
+  logic        fill_clock;
 
   // Track the update or clear in the write stage
   always_ff @(posedge clk) begin
@@ -77,7 +79,6 @@ module occ_build_bank (
   // Share the read port between updates and the fill
   assign read_enable = upd_valid | fill_read_valid;
   assign read_address = upd_valid ? upd_address : fill_read_address;
-  assign fill_read_data = read_word;
 
   // Select the field, compare and write back
   assign old_depth = ({16{stage_lanes[0]}} & read_word[15:0])
@@ -101,6 +102,25 @@ module occ_build_bank (
     .write_mask    (write_mask),
     .write_data    (write_data)
   );
+
+  // Register the fill's read data beside the read pins
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_load <= 1'b0;
+    else
+      fill_load <= fill_read_valid;
+  end
+
+  occ_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
+    fill_read_data <= read_word;
+  end
 
   // Report activity
   assign idle = ~(upd_valid | stage_valid | stage_clear);

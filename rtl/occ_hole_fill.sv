@@ -30,10 +30,10 @@ module occ_hole_fill (
   logic [7:0]       read_half_next;
   logic [5:0]       read_row;
   logic [7:0]       read_half;
-  logic [5:1]       tag_valid;
-  logic [5:1]       tag_phase;
-  logic [4:1][2:0]  tag_strip;
-  logic [5:1][6:0]  tag_slot;
+  logic [6:1]       tag_valid;
+  logic [6:1]       tag_phase;
+  logic [5:1][2:0]  tag_strip;
+  logic [6:1][6:0]  tag_slot;
   logic [7:0]       data_bank;
   logic [7:0]       own_select;
   logic [7:0]       west_select;
@@ -53,7 +53,7 @@ module occ_hole_fill (
   logic [15:0]      west_edge;
   logic [15:0]      east_edge;
   logic [9:0][15:0] new_row;
-  logic [4:3]       row_step;
+  logic [5:4]       row_step;
   logic             window_clock;
   logic [9:0][15:0] previous_row;
   logic [9:0][15:0] pair_max;
@@ -136,18 +136,18 @@ module occ_hole_fill (
     if (!rst_n)
       tag_valid <= '0;
     else
-      tag_valid <= {tag_valid[4:1], running};
+      tag_valid <= {tag_valid[5:1], running};
   end
 
   always_ff @(posedge clk) begin
-    tag_phase <= {tag_phase[4:1], phase};
-    tag_strip <= {tag_strip[3:1], strip};
-    tag_slot <= {tag_slot[4:1], slot};
+    tag_phase <= {tag_phase[5:1], phase};
+    tag_strip <= {tag_strip[4:1], strip};
+    tag_slot <= {tag_slot[5:1], slot};
   end
 
   // Pick the words of this strip's row, zero for the slot below the grid and beyond the west and east edges
-  assign data_bank = 8'd1 << tag_strip[2];
-  assign own_select = (tag_slot[2] != 7'(LAST_SLOT)) ? data_bank : 8'd0;
+  assign data_bank = 8'd1 << tag_strip[3];
+  assign own_select = (tag_slot[3] != 7'(LAST_SLOT)) ? data_bank : 8'd0;
   assign west_select = own_select >> 1;
   assign east_select = own_select << 1;
 
@@ -169,8 +169,8 @@ module occ_hole_fill (
   end
 
   // Capture the row's two halves
-  assign low_load = tag_valid[2] & ~tag_phase[2];
-  assign high_load = tag_valid[2] & tag_phase[2];
+  assign low_load = tag_valid[3] & ~tag_phase[3];
+  assign high_load = tag_valid[3] & tag_phase[3];
 
   occ_clock_gate u_low_gate (
     .clk         (clk),
@@ -198,7 +198,7 @@ module occ_hole_fill (
 
   // Slide the three-row window, keeping the maximum of the two rows above the new one
   assign new_row = {east_edge, high_word, low_word, west_edge};
-  assign row_step[3] = tag_valid[3] & tag_phase[3];
+  assign row_step[4] = tag_valid[4] & tag_phase[4];
 
   always_comb begin
     for (int c = 0; c < 10; c++) begin
@@ -216,7 +216,7 @@ module occ_hole_fill (
 
   occ_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (row_step[3]),
+    .enable      (row_step[4]),
     .test_enable (scan_en),
     .gated_clk   (window_clock)
   );
@@ -224,7 +224,7 @@ module occ_hole_fill (
   // Start each strip with the row above the grid as holes
   always_ff @(posedge window_clock) begin
     previous_row <= new_row;
-    if (tag_slot[3] == 7'd0)
+    if (tag_slot[4] == 7'd0)
       pair_max <= new_row;
     else
       pair_max <= pair_max_next;
@@ -237,8 +237,8 @@ module occ_hole_fill (
   end
 
   // Fill the center row from its own value, its 3x3 maximum or far
-  assign row_step[4] = tag_valid[4] & tag_phase[4] & (tag_slot[4] != 7'd0);
-  assign fill_y = 6'(tag_slot[4] - 7'd1);
+  assign row_step[5] = tag_valid[5] & tag_phase[5] & (tag_slot[5] != 7'd0);
+  assign fill_y = 6'(tag_slot[5] - 7'd1);
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -254,14 +254,14 @@ module occ_hole_fill (
 
   occ_clock_gate u_fill_gate (
     .clk         (clk),
-    .enable      (row_step[4]),
+    .enable      (row_step[5]),
     .test_enable (scan_en),
     .gated_clk   (fill_clock)
   );
 
   occ_clock_gate u_even_gate (
     .clk         (clk),
-    .enable      (row_step[4] & fill_y[0]),
+    .enable      (row_step[5] & fill_y[0]),
     .test_enable (scan_en),
     .gated_clk   (even_clock)
   );
@@ -269,8 +269,8 @@ module occ_hole_fill (
   always_ff @(posedge fill_clock) begin
     fill_row <= fill_value;
     write_qy <= fill_y[5:1];
-    write_strip <= tag_strip[4];
-    write_last <= (tag_strip[4] == 3'd7) & (fill_y == 6'd63);
+    write_strip <= tag_strip[5];
+    write_last <= (tag_strip[5] == 3'd7) & (fill_y == 6'd63);
   end
 
   // Keep the even row while its odd partner is computed
@@ -279,7 +279,7 @@ module occ_hole_fill (
   end
 
   // Write the four quads of a row pair, two banks at a time, after the odd row has been filled
-  assign write_first = tag_valid[5] & tag_phase[5] & (tag_slot[5] != 7'd0) & ~tag_slot[5][0];
+  assign write_first = tag_valid[6] & tag_phase[6] & (tag_slot[6] != 7'd0) & ~tag_slot[6][0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
