@@ -18,7 +18,9 @@ module occ_evict_xbar (
   output logic [17:0]      eviction_count
 );
 
-  logic [7:0][28:0] push_data;
+  logic [7:0]       arrive_valid;
+  logic [7:0]       arrive_clock;
+  logic [7:0][28:0] arrive_data;
   logic [7:0][28:0] head_data;
   logic [7:0]       head_valid;
   logic [7:0]       head_last;
@@ -26,29 +28,48 @@ module occ_evict_xbar (
   logic [7:0][24:0] head_update;
   logic [7:0][7:0]  request;
   logic [7:0][7:0]  grant;
-  logic [7:0][7:0]  grant_q;
   logic [7:0]       granted;
   logic [7:0]       pop;
-  logic [7:0]       pop_q;
   logic [7:0]       bank_busy;
   logic [7:0]       update_clock;
   logic [7:0]       end_mark;
   logic [3:0]       update_count;
   logic [18:0]      count_sum;
 
+  // Take each lane's evictions into an input register beside the banks
+  // Keep logic off the wire from the lane's eviction stage at the tile edge to this register, because it crosses
+  // the north tile row. The tile's credits also cover both registers, and the FIFO holds all eight.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      arrive_valid <= '0;
+    else
+      arrive_valid <= evt_valid;
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_arrive
+    occ_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (evt_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (arrive_clock[k])
+    );
+
+    always_ff @(posedge arrive_clock[k]) begin
+      arrive_data[k] <= {evt_last[k], evt_cell[k][5:3], evt_cell[k][11:6], evt_cell[k][2], evt_cell[k][1:0],
+                         evt_depth[k]};
+    end
+  end
+
   // Queue each lane's evictions by bank, address, field and depth
   for (genvar k = 0; k < 8; k++) begin : g_lane
-    assign push_data[k] = {evt_last[k], evt_cell[k][5:3], evt_cell[k][11:6], evt_cell[k][2], evt_cell[k][1:0],
-                           evt_depth[k]};
-
     occ_evict_fifo #(
       .WIDTH (29)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .push       (evt_valid[k]),
-      .push_data  (push_data[k]),
+      .push       (arrive_valid[k]),
+      .push_data  (arrive_data[k]),
       .pop        (pop[k]),
       .head_valid (head_valid[k]),
       .head_data  (head_data[k])
@@ -60,16 +81,13 @@ module occ_evict_xbar (
   end
 
   // Request the bank of each head, end marks aside
-  // A granted head is popped in the next cycle, so it does not request again while it waits for the pop. The
-  // grant is registered to keep the arbiters out of the FIFOs' read pointer loop; a lane can then be granted
-  // every other cycle.
   for (genvar b = 0; b < 8; b++) begin : g_request
     for (genvar k = 0; k < 8; k++) begin : g_lane
-      assign request[b][k] = head_valid[k] & ~head_last[k] & ~pop_q[k] & (head_bank[k] == 3'(b));
+      assign request[b][k] = head_valid[k] & ~head_last[k] & (head_bank[k] == 3'(b));
     end
   end
 
-  // Arbitrate per bank, and select the registered grant's head, which stays at the head until its pop
+  // Arbitrate per bank and register the granted head
   for (genvar b = 0; b < 8; b++) begin : g_bank
     occ_round_robin u_arbiter (
       .clk     (clk),
@@ -78,14 +96,14 @@ module occ_evict_xbar (
       .grant   (grant[b])
     );
 
-    assign bank_busy[b] = |grant_q[b];
+    assign bank_busy[b] = |grant[b];
 
     logic [24:0] choice;
 
     always_comb begin
       choice = '0;
       for (int k = 0; k < 8; k++)
-        choice = choice | ({25{grant_q[b][k]}} & head_update[k]);
+        choice = choice | ({25{grant[b][k]}} & head_update[k]);
     end
 
     occ_clock_gate u_update_gate (
@@ -106,24 +124,20 @@ module occ_evict_xbar (
     assign upd_depth[b] = update[15:0];
   end
 
-  // Pop the heads granted in the previous cycle, and end marks at once
+  // Pop granted heads and end marks at once
   always_comb begin
     granted = '0;
     for (int b = 0; b < 8; b++)
       granted = granted | grant[b];
   end
 
-  assign pop = pop_q | (head_valid & head_last);
+  assign pop = granted | (head_valid & head_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q <= '0;
-      pop_q <= '0;
       upd_valid <= '0;
       evt_credit <= '0;
     end else begin
-      grant_q <= grant;
-      pop_q <= granted;
       upd_valid <= bank_busy;
       evt_credit <= pop;
     end
