@@ -13,32 +13,39 @@ module occ_evict_fifo #(
   output logic [WIDTH-1:0] head_data
 );
 
-  logic [7:0]       write_slot;
-  logic [7:0]       read_slot;
-  logic [7:0]       occupied;
-  logic [7:0]       entry_load;
-  logic [7:0]       entry_clock;
-  logic [7:0][WIDTH-1:0] entry;
+  // Seven ring entries and the head register hold eight in all
+  localparam int SLOTS = 7;
+
+  logic [SLOTS-1:0]            write_slot;
+  logic [SLOTS-1:0]            read_slot;
+  logic [SLOTS-1:0]            occupied;
+  logic [SLOTS-1:0]            entry_load;
+  logic [SLOTS-1:0]            entry_clock;
+  logic [SLOTS-1:0][WIDTH-1:0] entry;
+  logic                        ring_valid;
+  logic [WIDTH-1:0]            ring_data;
+  logic                        head_free;
+  logic                        head_load;
 
   // Advance the one-hot slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= 8'd1;
-      read_slot <= 8'd1;
-      occupied <= 8'd0;
+      write_slot <= SLOTS'(1);
+      read_slot <= SLOTS'(1);
+      occupied <= '0;
     end else begin
       if (push)
-        write_slot <= {write_slot[6:0], write_slot[7]};
-      if (pop)
-        read_slot <= {read_slot[6:0], read_slot[7]};
-      occupied <= (occupied & ~({8{pop}} & read_slot)) | entry_load;
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+      if (head_load)
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+      occupied <= (occupied & ~({SLOTS{head_load}} & read_slot)) | entry_load;
     end
   end
 
   // Store entries
-  assign entry_load = {8{push}} & write_slot;
+  assign entry_load = {SLOTS{push}} & write_slot;
 
-  for (genvar i = 0; i < 8; i++) begin : g_entry
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
     occ_clock_gate u_gate (
       .clk         (clk),
       .enable      (entry_load[i]),
@@ -55,12 +62,31 @@ module occ_evict_fifo #(
     assign entry[i] = value;
   end
 
-  // Select the head
+  // Select the oldest ring entry
   always_comb begin
-    head_valid = |(occupied & read_slot);
-    head_data = '0;
-    for (int i = 0; i < 8; i++)
-      head_data = head_data | ({WIDTH{read_slot[i]}} & entry[i]);
+    ring_valid = |(occupied & read_slot);
+    ring_data = '0;
+    for (int i = 0; i < SLOTS; i++)
+      ring_data = ring_data | ({WIDTH{read_slot[i]}} & entry[i]);
+  end
+
+  // Refill the head register from the ring
+  // The head comes from a register so that the arbiters see it early. Its load follows the same cycle's pop, too
+  // late for a clock gate's enable, so the register takes a plain enable. It loads whenever the head is free,
+  // also from an empty ring, because head_valid then stays low.
+  assign head_free = ~head_valid | pop;
+  assign head_load = ring_valid & head_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_valid <= 1'b0;
+    else
+      head_valid <= ring_valid | ~head_free;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free)
+      head_data <= ring_data;
   end
 
 endmodule
