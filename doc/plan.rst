@@ -212,8 +212,43 @@ At the freeze the outlines are those that the 58% tile utilization gives:
      - 288.36 x 317.52 um
      - the tile array of the Top outline table, edge margins 6.48 um, south strip 10.8 um, band 60.48 um
 
-The crossbar's grant is registered. The one-cycle loop from a lane FIFO's read pointer through the bank decode
-and an arbiter back to every read pointer was the top's worst path (-56.6 ps placed, -139 ps at global route after
-repair, run r05a). A granted head is now popped in the next cycle and does not request meanwhile, so a lane is
-granted at most every other cycle. The workload takes 8,241 cycles (goal 8,300), and the top places with +73.0 ps
-(run r05b).
+Two changes after the freeze come from the top's routed run r06d, which missed setup by 215 ps.
+
+The build banks' SRAM read data crossed up to 130 um of the band unbuffered to the hole fill. Each build bank now
+registers the fill's read data beside its read pins, through its own clock gate, and loads it only after a fill
+read. The hole fill's pipeline is one cycle longer to match, so it sees a word two cycles after the read and the
+fill phase takes one cycle more. The bank's read, maximum and forwarded write-back are unchanged.
+
+In the crossbar the wire over the north tile row now runs from the lane's eviction stage at the tile edge to an
+input register beside the banks, with no logic between them. The lane FIFOs, the arbiters and the update
+registers follow that register. Each FIFO keeps seven entries in a ring and the eighth in a head register, so the
+arbiters start from registers and the grant need not be registered. A granted head is popped in the cycle of its
+grant. An eviction reaches its bank's update register four cycles after the eviction stage (three before), and a
+credit returns to the tile eight cycles after the tile used it. The tile's eight credits therefore keep a lane at
+one eviction per cycle, and they also bound the entries in the tile's eviction register, the eviction stage, the
+input register and the FIFO to eight, which is the FIFO's capacity.
+
+.. list-table:: Bench figures before and after the r06d changes
+   :header-rows: 1
+
+   * - Figure
+     - Registered grant
+     - Input and head registers
+   * - ``warp_cycles`` (``+test=workload``)
+     - 8,241
+     - 8,231
+   * - steered case, cycles for 8,192 beats
+     - 16,289
+     - 13,458
+   * - steered_flip case, cycles for 8,192 beats
+     - 16,324
+     - 13,122
+
+The figures come from the sign-off command's bench runs on the RTL before and after the change.
+
+Synthesis of the top then gives 30,615 cells without the tiles (28,869 before), 684 more flops and 8 more clock
+gates, which is above the top's limit of 30,000 in the size table. Placed on the tile views of run r06d, the top
+has a worst setup slack of +22.4 ps with ideal clocks (+73.0 ps with the registered grant, run r05b). The worst
+path is the loop from a FIFO's head register through an arbiter to the read slots of the ring, now within one
+cycle. The top has not been routed with these changes.
+

@@ -185,8 +185,8 @@ Build grid update
 ~~~~~~~~~~~~~~~~~
 
 Each eviction sets B(x, y) = max(B(x, y), depth). Evictions from different lanes to one bank are granted
-round-robin, one per bank and cycle, and each lane's FIFO head at most every other cycle, because a granted head
-is popped in the cycle after its grant. Their order is free, because the maximum is commutative. Consecutive updates
+round-robin, one per bank and cycle. A granted head is popped in the cycle of its grant, so a lane can be granted
+in consecutive cycles. The order of the updates is free, because the maximum is commutative. Consecutive updates
 of one word are forwarded, so every update sees all earlier ones.
 
 Hole fill

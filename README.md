@@ -20,10 +20,10 @@ commit `1f7af23` (layout, run r06d); the tile's from commit `49b14f5` (run r05a)
 | Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +24.2 ps, hold at FF +14.4 ps, extracted | r05a |
 | Core clock at SS, top | the same | routed, sign-off: setup -215.3 ps (82 endpoints), hold at FF -24.4 ps (350 endpoints) | r06d |
 | Core clock, flat through both levels | the same | func: setup at SS -215.3 ps, hold at FF -28.1 ps (589 endpoints); shift setup +4,473 ps; both levels routed and extracted | r06d |
-| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,241 cycles | bench `+test=workload` |
+| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | bench `+test=workload` |
 | Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
 | Tile cells | 24,000 planned, 48,000 limit | 26,610 after synthesis, 30,623 placed | r05a |
-| Top cells | 15,000 planned, 30,000 limit | 28,869 after synthesis, tiles excluded | r05b |
+| Top cells | 15,000 planned, 30,000 limit | 30,615 after synthesis with the RTL changes after r06d, tiles excluded, missed | synthesis only |
 | Clock insertion delay | at most 595 ps from the corner pin | 593.3 ps, both levels routed and extracted | r06d |
 | Clock skew | at most 100 ps | 107.2 ps over 33,940 flops of both levels (same), missed | r06d |
 | SLVT share | at most 28% of cells per level | tile 0.28%, top 0.29% | r05a, r06d |
@@ -45,9 +45,10 @@ Open, each with its figure in `signoff/pending` (run r06d): the top's setup (SRA
 drop near the SRAMs (8.4%); clock slew at TT on 38 top clock pins; skew through both levels (107.2 ps); slew on
 seven data pins; the tile's whole run again after the crossbar change. The top's clock-domain crossings are now
 listed and pass on their own, but no whole run has used them. The lane registers are held fixed through repair,
-so the two-row check cannot yet fail. The registered crossbar grant halves a lane's peak eviction rate: the
-steered bench case takes 16,289 cycles for its 8,192 beats (13,183 before), while the workload stays within its
-goal.
+so the two-row check cannot yet fail. After run r06d the fill's SRAM read data are registered beside each
+build bank, and the crossbar crosses the north tile row register to register and grants a lane in consecutive
+cycles: the steered bench case takes 13,458 cycles for its 8,192 beats (16,289 with the registered grant). These
+RTL changes have been synthesized and placed (setup +22.4 ps with ideal clocks), not routed.
 
 ## RTL freeze
 
