@@ -63,8 +63,8 @@ plan and the specification were changed as the fix column says, and the last col
    * - DR-9
      - Twelve SRAMs in one band draw about 5 W/mm2, and the band's static drop exceeds the top's share.
      - IR target
-     - Bumps at a 40 um pitch as the analysis' sources, widened M8 and M9 straps over the band, 0.4% in the tile
-       and 2.6% in the top.
+     - Bumps at a 40 um pitch as the analysis' sources, an M5 to M7 mesh over each SRAM, solid M8 over the band
+       and 3.2 um M9 straps, 0.4% in the tile and 2.6% in the top.
      - IR drop of the routed top, not run yet
    * - DR-10
      - The cull cycle after the bank read held selection, a two-level maximum and a compare, about 1,068 ps.

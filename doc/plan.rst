@@ -181,10 +181,108 @@ IR drop
 -------
 
 The limit of 3% per rail is shared as 0.4% inside a tile and 2.6% in the top, because the drops of the two
-levels add. The analysis takes 5 mW for each build bank and 7 mW for each cull bank, and the bumps at a 40 um
-pitch over the whole macro as its sources (``make nara_occ-power-sources``). The band carries about 5 W/mm2, so
-its M8 and M9 straps are widened to 2 um. signoff/nara_occ.power.toml holds the feed points, three on the M9
-strap under each bump, written from the floorplan database.
+levels add. At 0.7 V the top's share is 18.2 mV, and the grid is sized for about 1.5% (10.5 mV) at the SRAMs.
+The analysis takes the workload's power from the Liberty views and adds 5 mW for each build bank and 7 mW for
+each cull bank (``power.macro_mw``), so a build bank draws 10.8 mW (15.5 mA) and a cull bank 10.0 mW (14.3 mA).
+The twelve banks draw about 180 mA of the top's 196 mA. The sources are the bumps at a 40 um pitch over the whole
+macro, VSS offset by half a pitch in both directions, each represented by three feed points on the M9 strap under it
+(signoff/nara_occ.power.toml, written by ``make nara_occ-power-sources`` from the floorplan database).
+
+The sign-off analysis uses its own resistances, not the flow's ``set_layer_rc`` values:
+
+.. list-table:: Resistances in the drop analysis
+   :header-rows: 1
+
+   * - Layer
+     - Sheet (ohm/sq)
+     - Cut
+     - Per cut (ohm)
+   * - M4, M5
+     - 0.487, 0.463
+     - V4, V5
+     - 11.8
+   * - M6, M7
+     - 0.380, 0.401
+     - V6, V7
+     - 8.2
+   * - M8, M9
+     - 0.401
+     - V8
+     - 6.3
+
+A bank's current leaves its M4 rails (0.096 um, 0.77 um pitch) through M5, M6 and M7 to M8, which alone carries
+it east or west to an M9 strap with a bump. With the core grid alone, a build bank had one M6 strap of each net
+every 10.8 um and one M7 strap every 21.6 um, which is often beside the bank. Its current then ran up to 14 um
+along 0.288 um M6 straps (1.3 ohm/um) into a single V6 stack that carried 5 mA, and the drop was 58.6 mV.
+
+Each SRAM therefore has its own mesh, and the band its own M8:
+
+.. list-table:: Supply path of one build bank, each net
+   :header-rows: 1
+
+   * - Step
+     - Straps and cuts
+     - Resistance
+   * - M4 to M5
+     - M5 0.12 um at a 1.08 um pitch, about 340 crossings of two cuts
+     - 0.02 ohm
+   * - M5 to M6
+     - M6 0.288 um at a 2.16 um pitch, about 120 crossings of two cuts
+     - 0.05 ohm, M5 runs at most 1.1 um
+   * - M6 to M7
+     - M7 0.544 um at a 2.88 um pitch, about 45 crossings of 4 x 7 cuts
+     - under 0.01 ohm, M6 runs at most 1.5 um
+   * - M7 to M8
+     - M8 2.0 um at a 6 um pitch over the band, 3 x 6 crossings of 7 x 26 cuts
+     - under 0.01 ohm, M7 (0.74 ohm/um) runs at most 3 um
+   * - M8 to M9
+     - M9 3.2 um at a 20 um pitch, 17 x 28 cuts for each crossing
+     - 0.013 ohm per crossing
+   * - M8 and M9 to the bumps
+     - up to 30 um of M8 to a strap with a bump (0.2 ohm/um per strap), then M9 at 0.125 ohm/um
+     - most of what is left
+
+The vias and M5 to M7 now take a few millivolts. The remainder is the M8 run at the ends of the band, whose
+banks lie up to 30 um from the nearest bump of one net (VSS at the west end), and the spreading of up to 10 mA
+from each bump's feed points into its M9 strap. M8 is therefore filled over the band with 2 um straps at the
+layer's 1 um wide-metal spacing, and M9 is 3.2 um wide everywhere. M9 has no maximum width, while M8 stops at
+2 um. The standard cells of the band reach M5 through their rails, so the core's M5 straps are at a 5.4 um
+pitch. The SRAMs' 2 um halos keep the core straps out of the mesh, so the pair gaps and the space between pairs
+rely on those straps.
+
+The via arrays above M6 keep the deck-safe cut pitches (V6 0.078 um, V8 0.114 um). V7 uses the rule's own
+0.078 um spacing. The mesh over the SRAMs takes M5 to M7 over the banks only, where the banks block signals
+below M5 anyway. The channels between banks, whose 12 um pair gaps and about 6 um spaces between pairs carry the
+signals that cross the band, keep the core grid's pitches on M6 and M7.
+
+You can judge a grid before routing only in part, because the sign-off drop analysis extracts the routed nets
+for the workload's power. To measure a change, rebuild the grid of a routed database of the top with
+``flow/nara_occ/pdn.tcl``, regenerate the feed points, and run ``signoff run ... --only ir`` on a copy of
+signoff/nara_occ.toml whose ``[files] odb`` names that database.
+
+.. list-table:: Static drop of the top, run r06d's routed database
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - core grid only (r06d as routed)
+     - 8.38%, 58.6 mV at build bank 6
+     - 7.61%, 53.3 mV at build bank 0
+   * - SRAM mesh, M9 3.2 um, band M8 at 6 um
+     - 2.20%, 15.4 mV at clock buffers east of build bank 4
+     - 3.15%, 22.1 mV at build bank 0's clock taps
+   * - this section's grid
+     - 1.28%, 9.0 mV
+     - 3.15%, 22.0 mV at build bank 0's clock taps, whose row ends at the bank's halo
+
+The VSS drop still exceeds the top's share. Its worst cells are the clock taps at the west end of a row that
+starts beside build bank 0's halo, about 5 um from the nearest core M6 strap. Denser M6 over the band is the next
+step. A global route of r06d's placement (10 overflow passes) ends with 65 overflows with this grid (55 on M6)
+against 3 with the core grid, and 5% more wire, so the band's M6 must keep its channels.
+
+The drops rest on the SRAMs' estimated power and on r06d's signal routes, which cross the new straps. They are
+estimates until a routed run with this grid is measured.
 
 RTL freeze
 ----------

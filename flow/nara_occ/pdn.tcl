@@ -1,18 +1,20 @@
 # Top power grid
 
 # Rails and straps up to M9, whose straps are the top's supply pins
+# The SRAM halos clear the core straps beside the banks, so the band's clock taps and buffers in the pair gaps
+# rely on an M5 pitch of 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 21.6 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 2.0 -pitch 20.0 -offset 2.0
 
-# Widen M8 over the macro band
-# The twelve SRAMs put about 5 W/mm2 into the band, so it gets a second set of M8 straps at the layer's
-# widest, 2 um, between the base ones.
+# Fill M8 over the macro band
+# The band's ends lie up to 30 um from the nearest bump of one supply, and only M8 carries their current east
+# or west, so over the band M8 is a solid set of 2 um straps at the layer's 1 um wide-metal spacing. Below the
+# band M8 keeps a 20 um pitch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -24,9 +26,11 @@ foreach inst [$block getInsts] {
 }
 set band_bottom [expr {double($macro_bottom - [$core yMin]) / $dbu - $macro_row_offset}]
 set band_offset [expr {[snap $band_bottom 20.0] + 12.0}]
-set band_straps [expr {int((double([$core dy]) / $dbu - $band_offset) / 20.0)}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 20.0 -offset $band_offset \
-    -number_of_straps $band_straps
+set core_height [expr {double([$core dy]) / $dbu}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 2.0 \
+    -number_of_straps [expr {int(($band_offset - 2.0 - 1.0) / 20.0) + 1}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $band_offset \
+    -number_of_straps [expr {int(($core_height - $band_offset) / 6.0)}]
 
 # Connect the layers
 # The V6 and V8 cut pitches keep the via arrays within the deck's cut spacing.
@@ -37,12 +41,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Cross the SRAMs' M4 supply pins with dense M5 straps of their own
-# The core's M5 pitch is wider than a build bank, which would leave some banks without a strap.
+# Cover the SRAMs with their own M5 to M7 mesh
+# A bank draws about 15 mA through its M4 rails. The core's M6 and M7 pitches put one strap of each net over a
+# build bank at best, so each bank gets dense straps on M5, M6 and M7 and joins the band's M8 straps directly.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.2 -pitch 2.88 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 # Join the tiles' M5 supply pins to the M6 straps
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo {1.0 1.0 1.0 1.0}
