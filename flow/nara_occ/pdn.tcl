@@ -2,7 +2,7 @@
 
 # Rails and straps up to M9, whose straps are the top's supply pins
 # The SRAM halos clear the core straps beside the banks, so the band's clock taps and buffers in the pair gaps
-# rely on an M5 pitch of 5.4 um.
+# rely on an M5 pitch of 5.4 um and a halo of 1 um, which keeps a strap at the start of each gap's rows.
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -32,6 +32,13 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $band_offset \
     -number_of_straps [expr {int(($core_height - $band_offset) / 6.0)}]
 
+# Double the M6 straps in the band's rows
+# The clock taps and buffers between the banks sit up to 5 um from a 10.8 um pitch M6 strap, and a row of them
+# beside build bank 0 read the largest VSS drop.
+set band_m6_offset [expr {0.513 + 5.4 + 10.8 * ceil(($band_bottom - 5.913) / 10.8)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $band_m6_offset \
+    -number_of_straps [expr {int(($core_height - $band_m6_offset) / 10.8) + 1}]
+
 # Connect the layers
 # The V6 and V8 cut pitches keep the via arrays within the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -44,9 +51,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Cover the SRAMs with their own M5 to M7 mesh
 # A bank draws about 15 mA through its M4 rails. The core's M6 and M7 pitches put one strap of each net over a
 # build bank at best, so each bank gets dense straps on M5, M6 and M7 and joins the band's M8 straps directly.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.2 -pitch 2.88 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
