@@ -83,7 +83,12 @@ estimate_parasitics -global_routing
 report_corners 5_1_global_route_before_repair
 
 # Repair slew, setup and hold on the routed wires
-repair_design
+# Detailed routing lengthens the wires, so slew and capacitance keep a 10% margin here. The functional case
+# analysis hides scan_en's tree from repair, so it is repaired once more without the case.
+repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
