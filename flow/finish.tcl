@@ -1,7 +1,7 @@
 # Finishing and hand-off files
 
 source flow/common/corners.tcl
-open_stage $build/5_route.odb
+open_stage $build/5_2_eco.odb
 set block [ord::get_db_block]
 
 # Fill every empty site

@@ -17,9 +17,15 @@ BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/c
 	$(RUN) $* route build/$*/5_route.odb build/$*/5_1_global_route.odb flow/detail_route.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/detail_route.tcl
 
+# Clock and hold change on the routed database, with the changed nets routed again
+%-eco: %-route FORCE
+	$(RUN) $* eco build/$*/5_2_eco.odb build/$*/5_route.odb flow/eco.tcl $(wildcard flow/$*/eco.tcl) \
+	    flow/$*/cts.tcl flow/route_layers.tcl scripts/flow/hold_classes.tcl \
+	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/eco.tcl
+
 # Fill, final database, extraction, netlist and GDS
-%-finish: %-route FORCE
-	$(RUN) $* finish build/$*/6_final.gds build/$*/5_route.odb flow/finish.tcl \
+%-finish: %-eco FORCE
+	$(RUN) $* finish build/$*/6_final.gds build/$*/5_2_eco.odb flow/finish.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) $(gds_$*) \
 	    -- $(OPENROAD) flow/finish.tcl
 

@@ -17,8 +17,10 @@ if {$level eq "nara_occ"} {
     read_lef build/occ_tile/occ_tile.lef
 }
 
-# Read the slow corner for setup and the fast one for hold
-set corners {SS FF}
+# Read the slow corner for setup and the fast one for hold, unless a stage names its own
+if {![info exists corners]} {
+    set corners {SS FF}
+}
 define_corners {*}$corners
 source $platform_dir/liberty_suppressions.tcl
 foreach corner $corners {

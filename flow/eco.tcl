@@ -1,0 +1,239 @@
+# Engineering change on the routed database
+
+# Load the typical corner too, since sign-off judges hold there as well
+set corners {SS TT FF}
+set eco_hold_margin 15
+set eco_hold_trigger 0
+set eco_setup_room 50
+set eco_hold_buffers 1
+set eco_new_cells 1
+source flow/common/corners.tcl
+source flow/$level/cts.tcl
+if {[file exists flow/$level/eco.tcl]} {
+    source flow/$level/eco.tcl
+}
+source scripts/flow/hold_classes.tcl
+open_stage $build/5_route.odb
+set block [ord::get_db_block]
+set_dont_use [concat $dont_use_cells $post_tree_dont_use]
+source flow/route_layers.tcl
+set start [clock seconds]
+
+# Extract the routed wires as finishing does, and read them at every corner
+define_process_corner -ext_model_index 0 X
+proc read_extracted {name} {
+    global build corners platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/$name.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/$name.spef
+    }
+}
+
+# Write the slack of each corner, the clock figures and the hold classes
+proc report_eco {name} {
+    global build corners
+    set channel [open $build/reports/$name.rpt w]
+    foreach corner $corners {
+        foreach {check side} {setup max hold min} {
+            puts $channel [format "%s_%s_wns_ps %.1f endpoints %d" $check $corner \
+                               [sta::worst_slack -corner $corner -$side] \
+                               [llength [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+                                             -group_path_count 100000 -endpoint_path_count 1]]]
+        }
+    }
+    if {[info procs clock_report] ne ""} {
+        puts $channel [clock_report]
+    }
+    close $channel
+    foreach corner $corners {
+        report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} > $build/reports/$name.hold_$corner.rpt
+    }
+    report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} > $build/reports/$name.setup_SS.rpt
+    hold_classes FF $build/reports/$name.hold_classes_FF.tsv
+    puts "$name:\n[exec cat $build/reports/$name.rpt]"
+}
+
+read_extracted 5_2_eco_before
+report_eco 5_2_eco_before
+
+# Keep each instance's master, place and status, and each net's pin count
+set instances_before {}
+foreach inst [$block getInsts] {
+    dict set instances_before [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Track the nets that the change touches, where the level allows new cells
+# The incremental global route drops the detailed wires of every net on a swapped cell (run r07b: 1,242 nets),
+# so a change made of swaps alone leaves the router out.
+if {$eco_new_cells} {
+    global_route -start_incremental
+}
+
+# Change the clock tree where the level asks for it
+if {[info procs clock_eco] ne ""} {
+    clock_eco
+} else {
+    puts "eco: no clock change at $level"
+}
+
+# Slow the data paths of hold misses by swapping their cells to RVT, where setup allows
+# The cell nearest the endpoint whose output keeps setup_room of setup slack at every corner goes first, one
+# a path in each round. RVT cells have the same outline and pins, so the routed wires stay valid.
+proc slow_hold_paths {margin setup_room rounds} {
+    global corners
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        # Collect each path's cells first, because a slack query frees the paths found
+        set candidates {}
+        foreach corner $corners {
+            foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                                  -group_path_count 100000 -endpoint_path_count 1] {
+                set end_name [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+                set cells {}
+                foreach point [lreverse [get_property $path_end points]] {
+                    set pin [get_property $point pin]
+                    set name [get_full_name $pin]
+                    if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+                        continue
+                    }
+                    if {[get_full_name [get_cells -of_objects $pin]] ne $end_name} {
+                        lappend cells $pin
+                    }
+                }
+                lappend candidates $cells
+            }
+        }
+        set chosen {}
+        foreach cells $candidates {
+            foreach pin $cells {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {![regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_R other]} {
+                    continue
+                }
+                set master [[ord::get_db] findMaster $other]
+                if {$master eq "NULL" || [catch {get_property $pin slack_max} setup]
+                    || ![string is double -strict $setup] || $setup < $setup_room} {
+                    continue
+                }
+                dict set chosen [$inst getName] [list $inst $master]
+                break
+            }
+        }
+        dict for {name change} $chosen {
+            [lindex $change 0] swapMaster [lindex $change 1]
+            incr swapped
+        }
+        puts [format "eco: hold round %d: %d paths under %.1f ps, %d cells to RVT, worst hold %.1f ps" $round \
+                  [llength $candidates] $margin [dict size $chosen] [sta::worst_slack -min]]
+        if {![dict size $chosen]} {
+            break
+        }
+    }
+    puts "eco: $swapped data path cells swapped to RVT for hold"
+}
+
+# Repair hold at every corner with a margin, where the level misses it
+# Cells swapped to another threshold voltage need no new routes. Hold buffers do, and are added only where the
+# level allows them.
+set hold_before [sta::worst_slack -min]
+if {$hold_before < $eco_hold_trigger} {
+    slow_hold_paths $eco_hold_margin $eco_setup_room 8
+    if {$eco_hold_buffers && [sta::worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -verbose
+    }
+} else {
+    puts [format "eco: hold slack %.1f ps, no repair" $hold_before]
+}
+
+# List the instances that the change made, moved or gave another outline
+# A cell swapped to another threshold voltage keeps its outline and pins, and stays where it is.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} {
+        dict set changed $name $inst
+        continue
+    }
+    set master_before [[ord::get_db] findMaster [lindex [dict get $instances_before $name] 0]]
+    set master [$inst getMaster]
+    if {[$master_before getWidth] != [$master getWidth] || [$master_before getHeight] != [$master getHeight]} {
+        dict set changed $name $inst
+    }
+}
+puts "eco: [dict size $changed] instances made or resized"
+if {!$eco_new_cells && [dict size $changed]} {
+    error "eco: $level allows no new cells, but [dict size $changed] were made or resized"
+}
+
+# Legalize the changed cells around the others
+# Every other cell is locked, so that only new and resized cells move, and gets its status back after.
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+if {[dict size $changed]} {
+    detailed_placement
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $instances_before [$inst getName]]} {
+        $inst setPlacementStatus [lindex [dict get $instances_before [$inst getName]] 2]
+    }
+}
+check_placement -verbose
+
+# Remove the wires of every net whose pins changed or moved, and route them again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {[dict exists $changed $name] || [lindex [dict get $instances_before $name] 1] ne [$inst getLocation]
+                     || [lindex [dict get $instances_before $name] 3] ne [$inst getOrient]}]
+    if {!$moved} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins_before [$net getName]]
+                              || [dict get $pins_before [$net getName]] != [llength [$net getITerms]])} {
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+if {$eco_new_cells} {
+    global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+    global_connect
+}
+
+if {[dict size $touched]} {
+    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    set antenna_nets [check_antennas -report_file $build/reports/5_2_eco_antennas.rpt]
+    puts "Nets with antenna violations: $antenna_nets"
+}
+puts "eco: changed and routed in [expr {[clock seconds] - $start}] s"
+
+write_db $build/5_2_eco.odb
+
+# Time the changed database on its own extracted wires
+read_extracted 5_2_eco
+report_eco 5_2_eco
+puts "eco: done in [expr {[clock seconds] - $start}] s"

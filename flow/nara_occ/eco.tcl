@@ -1,0 +1,263 @@
+# Top clock change on the routed tree
+
+# Targets at SS in ps, on the mean clock latency that the flow measures
+# The clock tree check times the tile netlists flat, without derates, and reads each register's late arrival
+# for the latest and its early one for the earliest. Against this mean, run r06d read the latest top register
+# 5.4 ps later and the earliest 18.8 ps earlier, and a tile's registers 175.0 to 236.4 ps after its clock pin.
+# Those offsets turn the mean into an estimate of the check's figures, which the check itself confirms.
+set check_late_offset_ps 5.4
+set check_early_offset_ps -18.8
+set tile_early_offset_ps 175.0
+set tile_late_offset_ps 236.4
+set latest_target_ps 572.0
+set tile_pin_floor_ps 318.0
+set clock_slew_target_ps 55.0
+
+# Change cells only by threshold voltage, so that no net is routed again
+# An incremental detailed route of 1,720 hold buffers and 6 split clock nets (3,299 nets) re-routed the whole
+# top and stood at 860,000 violations 60% through its first pass after 14 minutes on 4 threads (run r07a).
+# Hold is mended by RVT swaps, and the slow clock edges at TT stay.
+set split_clock_nets 0
+set eco_hold_buffers 0
+set eco_new_cells 0
+set eco_hold_margin 8
+set eco_hold_trigger $eco_hold_margin
+
+# Give the mean latency at SS, in ps, of every register of the core clock, by pin
+proc register_latencies {} {
+    set latencies {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict set latencies $pin [sta::time_sta_ui [dict get $corners SS]]
+    }
+    return $latencies
+}
+
+# Give the mean latency at SS, in ps, of each tile's clock pin
+proc tile_latencies {} {
+    sta::worst_slack_cmd max
+    set latencies {}
+    foreach tile [get_cells -filter "ref_name == occ_tile" *] {
+        set pin [get_pins [get_full_name $tile]/clk]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        dict set latencies [get_full_name $tile] [sta::time_sta_ui [dict get $times clk SS]]
+    }
+    return $latencies
+}
+
+# Give the clock figures at SS and the check's figures estimated from them
+proc clock_report {} {
+    global check_late_offset_ps check_early_offset_ps tile_early_offset_ps tile_late_offset_ps
+    set registers [dict values [register_latencies]]
+    set tiles [tile_latencies]
+    set low [tcl::mathfunc::min {*}$registers]
+    set high [tcl::mathfunc::max {*}$registers]
+    set tile_low [tcl::mathfunc::min {*}[dict values $tiles]]
+    set tile_high [tcl::mathfunc::max {*}[dict values $tiles]]
+    set latest [expr {max($high + $check_late_offset_ps, $tile_high + $tile_late_offset_ps)}]
+    set earliest [expr {min($low + $check_early_offset_ps, $tile_low + $tile_early_offset_ps)}]
+    set lines [list [format "clk_SS_top_registers_ps %.1f %.1f" $low $high]]
+    dict for {tile time} $tiles {
+        lappend lines [format "clk_SS_tile_pin_ps %s %.1f" $tile $time]
+    }
+    lappend lines [format "check_estimate_ps insertion %.1f skew %.1f" $latest [expr {$latest - $earliest}]]
+    return [join $lines "\n"]
+}
+
+# Give the instances on the clock path above a pin, nearest first, up to the first trunk cell or port
+proc clock_path {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || [string match clktrunk_* [$driver getName]]} {
+            break
+        }
+        lappend cells $driver
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+# Give a cell's master of another threshold voltage, or nothing where the library has none
+proc vt_master {inst vt} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R|SL)$} $name _ASAP7_75t_$vt other] || $other eq $name} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $other]
+    return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# Speed the latest branches by swapping their clock cells to SLVT, nearest the registers first
+# A cell is swapped only while every register below it stays later than the earliest top register, so that
+# the spread closes from above. SLVT cells have the same outline and pins, so nothing moves or is routed.
+proc speed_late_branches {rounds} {
+    global block latest_target_ps
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set latencies [register_latencies]
+        set floor [tcl::mathfunc::min {*}[dict values $latencies]]
+        set below {}
+        set paths {}
+        dict for {pin time} $latencies {
+            set path [clock_path [sta::sta_to_db_pin $pin]]
+            dict set paths $pin $path
+            foreach inst $path {
+                set key [$inst getName]
+                if {![dict exists $below $key] || $time < [dict get $below $key]} {
+                    dict set below $key $time
+                }
+            }
+        }
+        set chosen {}
+        dict for {pin time} $latencies {
+            if {$time <= $latest_target_ps} {
+                continue
+            }
+            foreach inst [dict get $paths $pin] {
+                if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] || [vt_master $inst SL] eq ""} {
+                    continue
+                }
+                if {[dict get $below [$inst getName]] - 8.0 > $floor} {
+                    dict set chosen [$inst getName] $inst
+                }
+                break
+            }
+        }
+        dict for {name inst} $chosen {
+            $inst swapMaster [vt_master $inst SL]
+            incr swapped
+        }
+        puts [format "eco: late branches, round %d: %d clock cells to SLVT, latest register %.1f ps" $round \
+                  [dict size $chosen] [tcl::mathfunc::max {*}[dict values $latencies]]]
+        if {![dict size $chosen]} {
+            break
+        }
+    }
+    puts "eco: $swapped clock cells swapped to SLVT"
+}
+
+# Delay each early tile by swapping the cells that feed only its clock pin to RVT, nearest the tile first
+proc delay_early_tiles {} {
+    global block tile_pin_floor_ps
+    set swapped 0
+    dict for {tile time} [tile_latencies] {
+        set iterm [[$block findInst $tile] findITerm clk]
+        set own {}
+        set net [$iterm getNet]
+        while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            lappend own $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        set start $time
+        foreach inst $own {
+            if {$time >= $tile_pin_floor_ps} {
+                break
+            }
+            set master [vt_master $inst R]
+            if {$master eq ""} {
+                continue
+            }
+            $inst swapMaster $master
+            incr swapped
+            set time [dict get [tile_latencies] $tile]
+        }
+        puts [format "eco: %s clock pin from %.1f to %.1f ps" $tile $start $time]
+    }
+    puts "eco: $swapped clock cells swapped to RVT ahead of early tiles"
+}
+
+# Split the loads of each clock driver whose sinks see a slow edge at TT, with a copy of the driver
+# The copy takes the loads on the far side of the longer spread and sits at their centre.
+proc split_slow_clock_nets {} {
+    global block clock_slew_target_ps dbu
+    set scene [sta::find_scene TT]
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [sta::Vertex_slew_scenes_string [lindex [$pin vertices] 0] rise $scene max 0 1]
+        if {![string is double -strict $slew] || $slew <= $clock_slew_target_ps} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    set split 0
+    dict for {name driver} $drivers {
+        set net [[$driver findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {[llength $loads] < 4} {
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -real -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        lassign [$driver getLocation] driver_x driver_y
+        set driver_at [lindex [list $driver_x $driver_y] $axis]
+        set first [lrange $sorted 0 [expr {$half - 1}]]
+        set second [lrange $sorted $half end]
+        set first_mid [lindex [lindex $first [expr {[llength $first] / 2}]] $axis]
+        set second_mid [lindex [lindex $second [expr {[llength $second] / 2}]] $axis]
+        set far [expr {abs($first_mid - $driver_at) > abs($second_mid - $driver_at) ? $first : $second}]
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far])}]
+        set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+        set copy_net [odb::dbNet_create $block ${name}_split_out]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach load $far {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr split
+    }
+    puts "eco: split $split clock nets with a slow edge at TT"
+}
+
+# Change the top's clock tree
+proc clock_eco {} {
+    global block dbu
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    puts "eco: clock before the change\n[clock_report]"
+    global split_clock_nets
+    if {$split_clock_nets} {
+        split_slow_clock_nets
+    }
+    speed_late_branches 8
+    delay_early_tiles
+    puts "eco: clock after the change\n[clock_report]"
+}
