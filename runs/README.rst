@@ -218,6 +218,17 @@ the run reaches the stage that measures them.
      - 28,869
      - 4,180
      - r06
+   * - r07c
+     - nara_occ
+     - ECO on r06d's routed database, GDS
+     - -230.0
+     - -3,944
+     - -17.1
+     -
+     - 0
+     - 28,869
+     - 4,180
+     - r07
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).
