@@ -6,7 +6,8 @@ The routed top of run r06d misses hold at every corner and the clock tree check'
 extracts the routed wires as finishing does, reads them at SS, TT and FF, changes the clock tree and the hold
 paths, and writes ``5_2_eco.odb``, which ``flow/finish.tcl`` reads. The top's own part is
 ``flow/nara_occ/eco.tcl``. The tile has no clock part, and its stage repairs hold only where the tile misses it,
-so a clean tile passes through unchanged (not run on the tile yet).
+so a clean tile passes through unchanged: on the routed tile of r06d (``make -o occ_tile-route occ_tile-eco``,
+84 s) hold was met at every corner (+14.4 ps at FF), nothing was changed and the extracted nets stayed at 30,399.
 
 Hold misses of r06d
 -------------------
@@ -163,5 +164,6 @@ Open and not checked
 * The slow clock edges at TT (38 pins) need the split clock nets, which need the router too.
 * Setup at SS lost 14.7 ps on the crossbar path; the target of a few picoseconds is missed.
 * Not run: DRC and the other sign-off checks, flat timing (``make check-flat-timing``), the scan check and the
-  SLVT share check on the changed netlist (0.79% SLVT by the flow's count), and the stage on the tile.
+  SLVT share check on the changed netlist (0.79% SLVT by the flow's count), and the tile's finishing and views
+  from ``5_2_eco.odb``.
 * No net was routed again, so the detailed route's markers are those of r06d (0).
