@@ -71,7 +71,7 @@ foreach net [$block getNets] {
 }
 
 # Track the nets that the change touches, where the level allows new cells
-# The incremental global route drops the detailed wires of every net on a swapped cell (run r07b: 1,242 nets),
+# The incremental global route drops the detailed wires of every net on a swapped cell (run r08b: 1,242 nets),
 # so a change made of swaps alone leaves the router out.
 if {$eco_new_cells} {
     global_route -start_incremental

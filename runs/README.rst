@@ -218,7 +218,7 @@ the run reaches the stage that measures them.
      - 28,869
      - 4,180
      - r06
-   * - r07c
+   * - r08c
      - nara_occ
      - ECO on r06d's routed database, GDS
      - -230.0
@@ -228,7 +228,7 @@ the run reaches the stage that measures them.
      - 0
      - 28,869
      - 4,180
-     - r07
+     - r08
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

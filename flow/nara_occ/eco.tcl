@@ -15,7 +15,7 @@ set clock_slew_target_ps 55.0
 
 # Change cells only by threshold voltage, so that no net is routed again
 # An incremental detailed route of 1,720 hold buffers and 6 split clock nets (3,299 nets) re-routed the whole
-# top and stood at 860,000 violations 60% through its first pass after 14 minutes on 4 threads (run r07a).
+# top and stood at 860,000 violations 60% through its first pass after 14 minutes on 4 threads (run r08a).
 # Hold is mended by RVT swaps, and the slow clock edges at TT stay.
 set split_clock_nets 0
 set eco_hold_buffers 0

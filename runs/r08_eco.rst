@@ -1,4 +1,4 @@
-r07: clock and hold change on the routed top
+r08: clock and hold change on the routed top
 ==============================================
 
 The routed top of run r06d misses hold at every corner and the clock tree check's skew through both levels.
@@ -64,14 +64,14 @@ Every change is a swap of threshold voltage, because such cells keep their outli
 * on each path that misses hold by less than 8 ps at any corner, the cell nearest the endpoint whose output keeps
   50 ps of setup slack goes to RVT: 328 cells in three rounds.
 
-A first version (r07a) added 1,720 hold buffers (``repair_timing -hold``, 15 ps margin) and split six clock nets
+A first version (r08a) added 1,720 hold buffers (``repair_timing -hold``, 15 ps margin) and split six clock nets
 with a slow edge at TT, then routed the 3,299 touched nets again. The incremental detailed route took up every
 net of the top::
 
     [INFO DRT-0184] Done with 204290 vertical wires in 11 frboxes and 156102 horizontal wires in 12 frboxes.
         Completing 60% with 860328 violations.
 
-It was stopped after 14 minutes on 4 threads. A second version (r07b) kept the incremental global route around
+It was stopped after 14 minutes on 4 threads. A second version (r08b) kept the incremental global route around
 the swaps, and ``global_route -end_incremental`` dropped the detailed wires of the 1,242 nets on swapped cells
 (the SPEF of ``5_2_eco.odb`` held 39,726 nets against 40,968). The stage now leaves the router out at the top
 (``eco_new_cells 0``) and stops if a cell is made or resized there.
@@ -79,7 +79,7 @@ the swaps, and ``global_route -end_incremental`` dropped the detailed wires of t
 Results
 -------
 
-r07c: ``make -o nara_occ-route nara_occ-eco THREADS=4`` on r06d's ``5_route.odb``, 189 s, no cell added and no
+r08c: ``make -o nara_occ-route nara_occ-eco THREADS=4`` on r06d's ``5_route.odb``, 189 s, no cell added and no
 net routed again. Slack from the stage's own extraction (``reports/5_2_eco_before.rpt``, ``5_2_eco.rpt``); the
 clock figures are the mean latency at SS and the clock tree check's figures estimated from it.
 
@@ -88,7 +88,7 @@ clock figures are the mean latency at SS and the clock tree check's figures esti
 
    * - Figure
      - r06d
-     - r07c
+     - r08c
    * - setup SS (ps)
      - -215.3
      - -230.0
@@ -117,14 +117,14 @@ clock figures are the mean latency at SS and the clock tree check's figures esti
 Finishing (``make -o nara_occ-eco -o occ_tile-finish nara_occ-finish``, 86 s) reads the same figures from its own
 extraction (``6_final``: setup -230.0 ps, hold -17.1 ps, top registers 510.9 to 571.9 ps at SS). Then
 ``make check-clock-tree`` and
-``signoff run signoff/nara_occ.toml --only slack,clocks,electrical --out build/signoff_r07 -j 4``:
+``signoff run signoff/nara_occ.toml --only slack,clocks,electrical --out build/signoff_r08 -j 4``:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - r06d
-     - r07c
+     - r08c
    * - ``make check-clock-tree``
      - FAIL: 593.3 ps, skew 107.2 ps
      - PASS: 577.9 ps, skew 85.8 ps (earliest 492.1 ps at ``g_lane[2].u_feed``, latest in the crossbar FIFO)
@@ -160,7 +160,7 @@ Open and not checked
 --------------------
 
 * Hold at TT and FF still misses (ring node scan paths, and 32 paths without a cell that has 50 ps of setup slack
-  to spare). Hold buffers need an incremental detailed route that keeps the untouched wires, which r07a did not get.
+  to spare). Hold buffers need an incremental detailed route that keeps the untouched wires, which r08a did not get.
 * The slow clock edges at TT (38 pins) need the split clock nets, which need the router too.
 * Setup at SS lost 14.7 ps on the crossbar path; the target of a few picoseconds is missed.
 * Not run: DRC and the other sign-off checks, flat timing (``make check-flat-timing``), the scan check and the
