@@ -61,7 +61,8 @@
   "bench": {
     "top": "nara_occ_tb",
     "files": [
-      "tb/nara_occ_tb.sv"
+      "tb/nara_occ_tb.sv",
+      "tb/occ_evict_check.sv"
     ],
     "inc": [],
     "data": [
