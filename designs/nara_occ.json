@@ -76,7 +76,9 @@
       "+test=pose_wait +seed=4",
       "+test=ring_reset +seed=5",
       "+test=reset_sweep +seed=6",
-      "+test=steered +seed=7"
+      "+test=steered +seed=7",
+      "+test=evict_reset +seed=8",
+      "+test=steered_ahead +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

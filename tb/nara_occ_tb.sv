@@ -1846,6 +1846,96 @@ module nara_occ_tb;
     end
   end
 
+  // Core resets while evictions sit in the lane stages, the crossbar input registers and the FIFOs, and in the fill
+  initial begin : test_evict_reset
+    int drain_offsets [4];
+    int rises;
+    while (!test_go)
+      @(posedge clk);
+    if (test_name == "evict_reset") begin
+      ring_background_percent = 10;
+      cull_background_percent = 20;
+
+      // Cut a steered frame and reset a few cycles after its last beat, with every lane held back
+      for (int i = 0; i < 3; i++) begin
+        phase = $sformatf("core reset %0d under back-pressure", i);
+        commit_and_apply(STEERED, 2'b11, 3'b001);
+        send_segment(STEERED, 0, 999 + 700 * i, 0, -1);
+        wait_source_done(8000, phase);
+        repeat (random_below(12)) @(posedge clk);
+        note($sformatf("%s at cycle %0d, %0d beats accepted", phase, core_cycle, src_accepted));
+        core_reset_pulse(32);
+        wait_core_ready();
+        wait_enables(2'b11, $sformatf("enables after %s", phase));
+        wait_register(ADDR_STATUS, STATUS_POSE_PENDING | STATUS_GRID_VALID | 18'hFF, 18'h0, 200,
+                      $sformatf("status after %s", phase));
+      end
+
+      // Send whole frames and reset in their drain and in their fill
+      drain_offsets = '{3, 11, 22, 400};
+      foreach (drain_offsets[i]) begin
+        phase = $sformatf("core reset %0d cycles after beat 8191", drain_offsets[i]);
+        rises = grid_rises;
+        commit_and_apply(STEERED, 2'b11, 3'b001);
+        send_frame(STEERED);
+        wait_source_done(20000, phase);
+        repeat (drain_offsets[i]) @(posedge clk);
+        if (grid_rises != rises)
+          fail($sformatf("%s: the grid was already valid, so the reset missed the drain and the fill", phase));
+        note($sformatf("%s at cycle %0d", phase, core_cycle));
+        core_reset_pulse(32);
+        wait_core_ready();
+        wait_enables(2'b11, $sformatf("enables after %s", phase));
+        wait_register(ADDR_STATUS, STATUS_POSE_PENDING | STATUS_GRID_VALID | 18'hFF, 18'h0, 200,
+                      $sformatf("status after %s", phase));
+      end
+
+      // The next frame warps and fills as if nothing had been cut
+      run_frame(STEERED_FLIP, 0, 1);
+      test_done = 1'b1;
+    end
+  end
+
+  // Two steered frames back to back, the second committed ahead, so that its first beat waits at the port while
+  // the first frame drains and fills
+  initial begin : test_steered_ahead
+    longint starts;
+    while (!test_go)
+      @(posedge clk);
+    if (test_name == "steered_ahead") begin
+      ring_background_percent = 10;
+      cull_background_percent = 30;
+      rsp_stall_percent = 20;
+
+      phase = "steered ahead";
+      commit_and_apply(STEERED, 2'b11, 3'b001);
+      expected_frames.push_back(STEERED);
+      expected_frames.push_back(STEERED_FLIP);
+      send_frame(STEERED);
+      send_frame(STEERED_FLIP);
+      wait_accepted(600, 4000, "steered start");
+      commit_pose(STEERED_FLIP, 2'b11, 3'b001);
+      wait_transfer_closed("commit of steered_flip during steered");
+      starts = frame_starts;
+
+      // Read the first frame's count before the second one drains
+      wait_grid(grid_rises + 1, 40000, "steered");
+      if (frame_starts != starts)
+        fail("steered_flip started before the grid of steered was valid");
+      expect_counters(STEERED, 1);
+      wait_frame_starts(starts + 1, 4000, "steered_flip after steered");
+      note($sformatf("steered_flip started %0d cycles after the grid of steered became valid",
+                     frame_start_cycle - grid_rise_cycle));
+
+      phase = "steered_flip ahead";
+      wait_grid(grid_rises + 1, 40000, "steered_flip");
+      wait_source_done(100, "steered_flip");
+      sweep(STEERED_FLIP, 0);
+      expect_counters(STEERED_FLIP, 2);
+      test_done = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------------------------
   // Main sequence
 
@@ -2003,6 +2093,8 @@ module nara_occ_tb;
       "ring_reset": run_cases = '{HOLES, SKY_YAW, RECENTRE};
       "reset_sweep": run_cases = '{IDENTITY, SHIFT_SOUTH};
       "steered": run_cases = '{STEERED, STEERED_FLIP};
+      "evict_reset": run_cases = '{STEERED, STEERED_FLIP};
+      "steered_ahead": run_cases = '{STEERED, STEERED_FLIP};
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

@@ -52,6 +52,12 @@ module occ_evict_check (
   longint      update_count;
   longint      cycle;
   bit          counting;
+  bit          was_running;
+  int          full_cycles;
+  int          most_in_fifo;
+  int          resets;
+  int          resets_with_input;
+  int          resets_with_fifo;
 
   function automatic int fifo_entries(int lane);
     return $countones(ring_occupied[lane]) + int'(head_valid[lane]);
@@ -68,7 +74,17 @@ module occ_evict_check (
     update_count = 0;
     cycle = 0;
     counting = 1'b0;
+    was_running = 1'b0;
+    full_cycles = 0;
+    most_in_fifo = 0;
+    resets = 0;
+    resets_with_input = 0;
+    resets_with_fifo = 0;
   end
+
+  final
+    $display("evict totals: %0d lane cycles at eight entries, at most %0d in a FIFO, %0d core resets, %0d with an input register and %0d with a FIFO holding entries",
+             full_cycles, most_in_fifo, resets, resets_with_input, resets_with_fifo);
 
   always @(posedge clk) begin
     eviction_t   front;
@@ -82,6 +98,16 @@ module occ_evict_check (
     bank_claimed = '0;
 
     if (!rst_n) begin
+
+      // Note what the reset finds in the crossbar
+      if (was_running) begin
+        resets++;
+        if (arrive_valid != 0)
+          resets_with_input++;
+        if (head_valid != 0)
+          resets_with_fifo++;
+      end
+      was_running = 1'b0;
       for (int k = 0; k < 8; k++)
         lane_queue[k].delete();
       expect_update = '0;
@@ -90,10 +116,15 @@ module occ_evict_check (
       update_count = 0;
       counting = 1'b0;
     end else begin
+      was_running = 1'b1;
 
       // Hold each lane's entries to its eight credits
       for (int k = 0; k < 8; k++) begin
         lane_total = lane_entries(k);
+        if (lane_total == CREDITS)
+          full_cycles++;
+        if (fifo_entries(k) > most_in_fifo)
+          most_in_fifo = fifo_entries(k);
         if (lane_total > CREDITS)
           $error("evict check: lane %0d holds %0d entries in the tile register, stage, input register and FIFO",
                  k, lane_total);
