@@ -126,3 +126,89 @@ plan and the specification were changed as the fix column says, and the last col
      - function
      - The ring node resends the last commit's enables without a pose, and the source waits for them.
      - ``pose_wait``
+
+Changes after run r06d
+----------------------
+
+The crossbar input registers, the FIFO head registers with their unregistered grant, and the build banks' fill
+read register (plan, section RTL freeze) were reviewed the same way after they were written. No fault was
+found. The cases below were worked through the RTL and then run on the bench, and every run passes.
+
+Two checkers are bound into the RTL for these runs. ``occ_evict_check`` sits in the crossbar and holds, for every
+lane and cycle, the entries in the tile's eviction register, the lane's eviction stage, the input register and
+the FIFO to at most 8. With the tile's own credit count and the credits on their way back, they must add up to
+exactly 8. It also checks that no FIFO is written over an occupied slot or popped while empty, that every pop
+is the oldest entry pushed into that lane, that every bank update is the eviction popped for that bank one cycle
+earlier, and that ``end_marks_done`` and ``eviction_count`` agree with the evictions that the tiles sent.
+``occ_fill_read_check`` sits in each build bank and compares the fill read data with the word that the macro
+held at the read edge two cycles earlier. Netlists have neither module, so the binds find no target there and
+the checkers run on the RTL only. At the end of each run they print their totals (lane cycles at 8 entries,
+the fullest FIFO, core resets that found entries in the input registers or FIFOs, and fill sweeps cut by a core
+reset), so you can see that a run reached the case it aims at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 30 16
+
+   * - Id
+     - Case tried
+     - Severity
+     - Result
+     - Covered by
+   * - R3-1
+     - Every lane steers to one bank in half of the rows, so the FIFOs fill and the tiles run out of credits.
+       The extra input register must not let a ninth entry reach a FIFO.
+     - none found
+     - The FIFOs reach 8 entries and never more, and the credit sum stays at 8.
+     - ``steered``, ``steered_ahead``
+   * - R3-2
+     - A core reset while evictions sit in the input registers and the FIFOs, under back-pressure and at 3, 11
+       and 22 cycles after beat 8,191, leaves credits or entries behind for the next frame.
+     - none found
+     - Six of the seven resets found entries in the input registers, and six found entries in the FIFOs.
+       Credits are whole after each reset, and the next frame's grid and ``eviction_count`` match the model.
+     - ``evict_reset``
+   * - R3-3
+     - The next frame's first beat waits at the port while the previous frame still has entries in the new
+       stage, so that ``end_marks_done`` or ``eviction_count`` mixes the two frames.
+     - none found
+     - The port opens only after the clear. Each frame's count matches the model.
+     - ``steered_ahead``, ``ahead``, ``framing``
+   * - R3-4
+     - The hole fill, one cycle longer, reads a word before its register has loaded, or a core reset in the
+       fill leaves the fill pipeline running into the next frame.
+     - none found
+     - Fill data always equal the word read two cycles earlier. The grid after a reset in the fill matches
+       the model.
+     - every run, ``evict_reset`` (reset 400 cycles after beat 8,191, in the sweep)
+
+Each check of both checkers was seen to fail once on a deliberately broken copy of the RTL, built outside the
+repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Run
+     - Checks that failed
+   * - tile credits set to 9
+     - ``steered``
+     - credit sum, at most 8 entries per lane, FIFO written over an occupied slot, FIFO pushed while full
+   * - request without ``head_valid``
+     - ``workload``
+     - FIFO popped while empty, update without a pop
+   * - bank 7 update valid stuck low
+     - ``workload``
+     - update missing after a pop, evictions sent against updates taken
+   * - bank 0 update valid held high
+     - ``workload``
+     - update without a pop
+   * - ``eviction_count`` adds bank 0's update twice
+     - ``workload``
+     - ``eviction_count``
+   * - end marks not cleared at ``frame_start``
+     - ``steered``
+     - ``end_marks_done`` before the end marks of the frame
+   * - fill read register loaded in the read cycle
+     - ``workload``
+     - fill read data against the word read two cycles earlier

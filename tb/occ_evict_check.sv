@@ -273,6 +273,40 @@ module occ_fill_read_check (
 
 endmodule
 
+// Core resets that cut a hole fill sweep
+module occ_fill_reset_note (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic running
+);
+
+  int  fills;
+  int  cut_fills;
+  bit  was_running;
+  bit  was_reset;
+
+  initial begin
+    fills = 0;
+    cut_fills = 0;
+    was_running = 1'b0;
+    was_reset = 1'b1;
+  end
+
+  final
+    $display("fill totals: %0d sweeps started, %0d cut by a core reset", fills, cut_fills);
+
+  // Count sweeps as they start, and those that a reset finds running
+  always @(posedge clk) begin
+    if (!rst_n && !was_reset && was_running)
+      cut_fills++;
+    if (rst_n && running && !was_running)
+      fills++;
+    was_running = rst_n && running;
+    was_reset = !rst_n;
+  end
+
+endmodule
+
 bind occ_evict_xbar occ_evict_check u_evict_check (
   .clk                (clk),
   .rst_n              (rst_n),
@@ -327,4 +361,10 @@ bind occ_build_bank occ_fill_read_check u_fill_read_check (
   .fill_read_address (fill_read_address),
   .fill_read_data    (fill_read_data),
   .word              (u_ram.u_macro.mem[fill_read_address])
+);
+
+bind occ_hole_fill occ_fill_reset_note u_fill_reset_note (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .running (running)
 );
