@@ -141,8 +141,9 @@ exactly 8. It also checks that no FIFO is written over an occupied slot or poppe
 is the oldest entry pushed into that lane, that every bank update is the eviction popped for that bank one cycle
 earlier, and that ``end_marks_done`` and ``eviction_count`` agree with the evictions that the tiles sent.
 ``occ_fill_read_check`` sits in each build bank and compares the fill read data with the word that the macro
-held at the read edge two cycles earlier. Netlists have neither module, so the binds find no target there and
-the checkers run on the RTL only. At the end of each run they print their totals (lane cycles at 8 entries,
+held at the read edge two cycles earlier. ``occ_fill_reset_note`` sits in the hole fill and only counts. Netlists
+have none of these modules, so the binds find no target there and the checkers run on the RTL only. At the end
+of each run they print their totals (lane cycles at 8 entries,
 the fullest FIFO, core resets that found entries in the input registers or FIFOs, and fill sweeps cut by a core
 reset), so you can see that a run reached the case it aims at.
 
