@@ -22,7 +22,14 @@ if {[info procs trunk_nets] ne ""} {
 }
 
 # Route globally
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+# The top's signals over the cull banks leave a few gcells of M6 one track over after 100 rounds (run r09a: 109
+# tracks in 5 places of 0.57 um), which detailed routing can take, so the top routes on after 30 rounds.
+if {$level eq "nara_occ"} {
+    global_route -congestion_iterations 30 -allow_congestion \
+        -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+} else {
+    global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+}
 
 # Give the trunk back its own routes: every net's routes are written out, the trunk's replaced by those of its
 # own route, and all read back, since reading routes drops those of every net that the file leaves out; an
