@@ -116,3 +116,4 @@ ci-floorplan: occ_tile-detail_place nara_occ-detail_place FORCE
 
 include mk/backend.mk
 include mk/checks.mk
+include mk/handoff.mk

@@ -1,0 +1,20 @@
+# Hand-off views of the top for chip integration
+
+# The views are written from the routed databases that make signoff leaves, so by default the target only
+# needs their files. HANDOFF_DEPS="occ_tile-views nara_occ-finish" builds them first.
+HANDOFF_DEPS ?=
+HANDOFF_RUN ?= commit $(shell git rev-parse --short HEAD)
+HANDOFF_INPUTS := build/nara_occ/6_final.odb build/nara_occ/6_final.spef build/nara_occ/6_final.gds \
+    build/nara_occ/6_final.v build/occ_tile/6_final.v build/occ_tile/6_final.spef build/occ_tile/occ_tile.lef \
+    build/occ_tile/occ_tile_SS.lib build/occ_tile/occ_tile_TT.lib build/occ_tile/occ_tile_FF.lib
+
+.PHONY: handoff check-handoff
+handoff: $(HANDOFF_DEPS) FORCE
+	$(RUN) nara_occ handoff build/handoff/MANIFEST $(HANDOFF_INPUTS) scripts/flow/handoff.sh \
+	    flow/nara_occ/handoff.tcl flow/nara_occ/handoff.func.sdc flow/nara_occ/handoff.shift.sdc \
+	    constraints/nara_occ.func.sdc constraints/nara_occ.shift.sdc $(COMMON) flow/nara_occ/config.tcl \
+	    -- scripts/flow/handoff.sh "$(HANDOFF_RUN)"
+
+# Views against the routed layout and flat timing; HANDOFF_EDIT names a script that breaks a copy of a view
+check-handoff:
+	HANDOFF_EDIT=$(HANDOFF_EDIT) scripts/checks/handoff.sh

@@ -1,0 +1,44 @@
+#!/bin/bash
+# Hand-off views of the top
+set -euo pipefail
+run_name=${1:?usage: handoff.sh RUN_NAME}
+out=build/handoff
+tile=build/occ_tile
+top=build/nara_occ
+openroad=${OPENROAD:-openroad -no_init -exit}
+
+rm -rf $out
+mkdir -p $out
+
+# Write the timing models and boundary constraints, one session for each mode and corner
+for mode in func shift; do
+    for corner in SS TT FF; do
+        echo "handoff: $mode $corner"
+        LEVEL=nara_occ MODE=$mode CORNER=$corner RUN_NAME=$run_name $openroad flow/nara_occ/handoff.tcl
+    done
+done
+
+# Copy the layout, netlists and parasitics
+# Extraction has the platform's single rules set, so every corner takes the same parasitics.
+echo "handoff: layout, netlists and parasitics"
+cp $top/6_final.gds $out/nara_occ.gds
+cp $top/6_final.v $out/nara_occ.v
+cp $tile/6_final.v $out/occ_tile.v
+for corner in SS TT FF; do
+    cp $top/6_final.spef $out/nara_occ_$corner.spef
+    cp $tile/6_final.spef $out/occ_tile_$corner.spef
+done
+
+# List the views and the cells that the integrator must supply
+{
+    echo "Nara-OCC hand-off views of run $run_name, written by make handoff"
+    echo
+    echo "Cells without layout in this GDS, to be supplied by the integrator (ASAP7 platform LEF and typical Liberty):"
+    for master in fakeram_256x64 fakeregfile_128x64; do
+        printf '  %-20s %d instances\n' $master "$(grep -c "^ *$master " $out/nara_occ.v)"
+    done
+    echo
+    echo "Files:"
+    (cd $out && sha256sum $(ls | grep -v '^MANIFEST$'))
+} > $out/MANIFEST
+echo "handoff: wrote $(ls $out | wc -l) files to $out"
