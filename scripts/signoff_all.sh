@@ -48,6 +48,10 @@ step flat-timing make --no-print-directory check-flat-timing
 step register-columns make --no-print-directory occ_tile-register-check
 step xprop make --no-print-directory check-xprop
 
+# Hand-off views from the routed databases, and their check against the layout and flat timing
+step handoff make --no-print-directory handoff
+step handoff-check make --no-print-directory check-handoff
+
 echo
 printf '%s\n' "${results[@]}"
 echo "$failed of ${#results[@]} steps failed"

@@ -1,0 +1,381 @@
+Nara-OCC integration notes
+==========================
+
+``nara_occ`` is an ASAP7 hard macro of 288.36 x 317.52 um with eight hardened lane tiles (``occ_tile``) and
+twelve SRAMs inside. The GPU has two of them, one per eye. This guide tells you how to place, supply, clock,
+reset, configure and test the macro, and what the views that you receive rest on. The function and the
+register map are in the Nara-OCC specification, and the ports' timing and handshakes in the Nara-OCC
+interface.
+
+The macro is not signed off yet (see Open items). Every figure below names the run that made it. The views
+and figures now come from run r06d, the first routed top, and will be written again from the release run.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed databases of both levels, and
+``build/handoff/MANIFEST`` names the run and lists every file with its checksum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``nara_occ.gds``
+     - layout of the whole macro, with the tiles' layout merged in
+   * - ``nara_occ.lef``
+     - abstract: outline, signal pins, supply pins on M9, obstructions
+   * - ``nara_occ_SS.lib``, ``nara_occ_TT.lib``, ``nara_occ_FF.lib``
+     - timing views of the functional mode, one corner each
+   * - ``nara_occ_shift_SS.lib``, ``nara_occ_shift_TT.lib``, ``nara_occ_shift_FF.lib``
+     - timing views of the scan shift mode, with the arcs of ``scan_en`` and the chains
+   * - ``nara_occ.func.CORNER.sdc``, ``nara_occ.shift.CORNER.sdc``
+     - boundary constraints of each mode at each corner
+   * - ``nara_occ.v``, ``occ_tile.v``
+     - netlists of the top (tiles and SRAMs as instances) and of the tile
+   * - ``nara_occ_CORNER.spef``, ``occ_tile_CORNER.spef``
+     - extracted parasitics of each level. The platform has one set of extraction rules, so the files of
+       the three corners are equal.
+
+The GDS has no layout for the two SRAM macros, because the ASAP7 platform has none. You must supply it, and
+the LEF and typical Liberty views are those of the platform.
+
+.. list-table:: Cells to supply
+   :header-rows: 1
+
+   * - Cell
+     - Instances
+     - Function
+   * - ``fakeregfile_128x64``
+     - 8 (``u_build_bank0`` to ``u_build_bank7``)
+     - build grid banks
+   * - ``fakeram_256x64``
+     - 4 (``u_cull_bank0`` to ``u_cull_bank3``)
+     - cull grid banks
+
+``make check-handoff`` checks the views against the routed DEF and each other, and the timing views against
+flat timing (see Timing views).
+
+Placement
+---------
+
+Place each instance in its own orientation R0 (N), with its south-west corner next to that eye's L2 port
+and clock tap. The clock pin is 4.0 um from the corner on the south edge, and the source stream enters on
+the south edge as well. The cull port sits at the middle of the north edge toward the binner, and the ring
+and scan pins are on the west edge. The views were written and checked in R0 only.
+
+The macro routes on M1 to M7 and its LEF obstructs those layers over the whole outline. M8 is obstructed
+only under its 38 horizontal supply straps (1.6 um wide, 2 um in the SRAM band from y 252 to 298 um), and
+M9 carries the supply pins. Leave M9 over the macro to the supply straps and bumps.
+
+.. list-table:: Pins, run r06d
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Side
+     - Layer
+     - Position (um)
+     - Budget outside
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - south
+     - M5
+     - x 4.00, 5.00
+     - see Clocks, Reset
+   * - source stream
+     - ``src_tdata[127:0]``, ``src_tvalid``, ``src_tuser``, ``src_tlast``, ``src_tready``
+     - south
+     - M5
+     - x 102.06 to 129.71
+     - 470 ps
+   * - cull port
+     - ``cull_req_*``, ``cull_rsp_*``, ``cull_grid_valid``
+     - north
+     - M5
+     - x 142.19 to 145.74
+     - 330 ps
+   * - register ring
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``ring_in_node_id[3:0]``
+     - west
+     - M4
+     - y 196.91 to 205.16
+     - 2.0 ns
+   * - scan
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - west
+     - M4
+     - y 91.40 to 95.24
+     - 300 ps in the functional mode, 4 ns in shift
+   * - supply
+     - ``VDD``, ``VSS``
+     - top
+     - M9
+     - vertical straps over the whole height
+     -
+
+A budget is the part of the cycle that lies outside the macro, counted from the mean clock arrival at the
+macro's registers. The pin of every bit is in the LEF.
+
+Power
+-----
+
+The macro has one supply, 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. ``VDD`` and ``VSS`` are each 15
+vertical M9 straps, 1.6 um wide at a 20 um pitch, from y 1.07 to 316.45 um: ``VDD`` at x 5.88 + 20k um and
+``VSS`` at x 2.28 + 20k um (left edges, k = 0 to 14).
+
+The static drop analysis of the top assumes bumps at a 40 um pitch over the whole macro, ``VDD`` bumps at
+x 26.68 + 40i um and y 20 + 40j um and ``VSS`` bumps at x 43.08 + 40i um and y 40 + 40j um, each feeding the
+strap beneath it at three points 6 um apart. That feeds every other strap of each net (7 of 15). If your
+bumps sit elsewhere, the drop inside the macro changes.
+
+.. list-table:: Power and drop, at TT
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power of the macro over the bench's whole workload run
+     - 186.4 mW (tiles at their own run's 6.17 mW each)
+     - r06d
+   * - power of the top over the warp of one eye (beat 0 to ``cull_grid_valid``, 431 to 9,196 ns)
+     - 137.8 mW, of which the SRAMs 126.7 mW
+     - r06d
+   * - power of one tile over the same window
+     - 10.6 mW
+     - r06d
+   * - macro over that window, top and eight tiles
+     - 222.9 mW, about 320 mA at 0.70 V
+     - r06d
+   * - static drop in the top, its share 2.6% of each rail
+     - 8.39% on ``VDD``, 7.69% on ``VSS``, at the SRAMs
+     - r06d
+   * - static drop in a tile, its share 0.4%
+     - 0.22% on ``VDD``, 0.20% on ``VSS``
+     - r05a
+
+The specification allows 3% per rail for the whole macro, split as 2.6% in the top and 0.4% in a tile,
+because the drops of the levels add. The drop of your grid up to the M9 straps is not part of this share.
+Activity comes from the bench's workload run on the final netlist without cell delays, so glitches are left
+out. Each SRAM's power is the platform Liberty's own (5.85 mW for a build bank and 2.98 mW for a cull bank
+over the warp) plus the specification's 5 mW or 7 mW, which the sign-off configuration adds to each
+instance. The SRAM power is therefore an estimate, and probably a high one.
+
+Clocks
+------
+
+``clk`` (943 ps, 1.06 GHz) enters at the south-west corner, and ``ring_clk`` (5 ns, asynchronous to
+``clk``) on the west edge. The macro contains its own clock trees. The timing views carry the insertion
+delay in their arcs: a clock-to-output arc runs from the clock pin through the tree to the port, and a setup
+or hold arc at an input is measured at the clock pin. Add no latency to the macro's clock pins. To meet the
+budgets as they are counted, your registers at the macro's ports should see their clock about one mean
+insertion delay after the macro's clock pin.
+
+.. list-table:: Insertion delay from the clock pin, run r06d
+   :header-rows: 1
+
+   * - Clock and registers
+     - SS
+     - TT
+     - FF
+   * - ``clk``, the top's 5,764 registers (flow report, extracted)
+     - 510.9 to 587.9 ps, mean 554.9 ps
+     -
+     - 335.9 to 389.1 ps, mean 362.2 ps
+   * - ``clk``, all 33,940 flops of both levels (clock tree check)
+     - 486.1 to 593.3 ps
+     -
+     -
+   * - ``clk``, register the budgets count from, early and late
+     - 506.1, 588.2 ps
+     - 397.7, 457.8 ps
+     - 332.9, 383.6 ps
+   * - ``ring_clk``, register the budgets count from, early and late
+     - 219.8, 258.1 ps
+     - 169.1, 198.2 ps
+     - 140.5, 164.1 ps
+
+The early and late arrivals include the 5% on-chip variation. The boundary SDC of each corner puts them on
+the virtual clocks ``clk_registers`` and ``ring_clk_registers``, which stand for your registers. The
+specification limits the insertion delay to 595 ps and the skew to 100 ps, both from the clock pin through
+both levels.
+
+Reset
+-----
+
+Each reset is active low and is synchronized inside the macro on its own clock by two flops, so you may
+assert and release it at any time, and its clock must run while it is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``rst_n`` (``clk`` cycles)
+     - ``ring_rst_n`` (``ring_clk`` cycles)
+   * - minimum assertion
+     - 32
+     - 8
+   * - assertion to every ready output low
+     - at most 4
+     - at most 4
+   * - release to logic out of reset
+     - at most 5
+     - at most 5
+   * - out of reset to ready high
+     - ``cull_req_ready`` 2, ``src_tready`` at least 128
+     - ``ring_in_ready`` 2
+
+At power-up assert both resets with both clocks running, for at least their minimum lengths. A core reset
+alone clears the whole core, including the pose, the enables and the cull grid, and leaves the ring node
+untouched. A ring reset alone clears the ring node, including the last commit's enables, and leaves the core
+and any frame in progress untouched. No port takes a transfer while the logic behind it is in reset.
+
+Register ring
+-------------
+
+The macro is one node of the GPU's register ring. Connect ``ring_in_*`` to the previous node's output and
+``ring_out_*`` to the next node's input, and tie ``ring_in_node_id[3:0]`` to a node id that is unique on the
+ring, for example a different one for each eye. Flits are 32 bits with valid and ready, and the node
+executes only writes and reads addressed to its own id and passes every other flit on in order.
+
+Software configures a frame as follows.
+
+1. Write the 16 coefficients (addresses 0x00 to 0x0F) and ``control`` (0x10).
+2. Read ``commit`` (0x11) until ``commit_allowed`` (bit 0) is 1, then write 1 to ``commit``. A commit while
+   ``commit_allowed`` is 0 is ignored and sets ``commit_overrun``.
+3. Send the frame on the source stream. ``src_tready`` stays low until the committed pose has reached the
+   core and been sent to the tiles.
+
+Software may commit one pose per frame ahead of the depth stream. After a core reset the ring node sends the
+last commit's enables again on its own, and ``src_tready`` stays low until they have arrived. With
+``warp_enable`` set, the next frame then waits for a new commit. After a ring reset the last commit's
+enables are zero, so software must write ``control`` and commit again. ``status`` (0x12),
+``eviction_count`` (0x13) and ``warp_cycles`` (0x14) may lag the core by a few ring cycles.
+
+Scan
+----
+
+The macro has 20 scan chains, and every flop is on one of them. ``scan_en`` high selects shift in every flop
+and opens every clock gate. Shift runs at 100 MHz on both clocks, with 40% of the 10 ns cycle outside the
+macro at the scan pins and at ``scan_en``.
+
+.. list-table:: Scan chains, run r06d
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Part
+   * - ``scan_in[2k]``, ``scan_in[2k+1]`` to ``scan_out[2k]``, ``scan_out[2k+1]``, k = 0 to 7
+     - ``clk``
+     - 1,761
+     - lane tile ``u_lanek``
+   * - 16, 17, 18
+     - ``clk``
+     - 1,924, 1,921, 1,919
+     - top
+   * - 19
+     - ``ring_clk``
+     - 1,073
+     - ring node
+
+Timing views
+------------
+
+Each Liberty view was written by OpenROAD's ``write_timing_model`` in a session with one corner and the
+routed, extracted top, which uses the tiles' own views. The views were written without an input driver, so
+their arcs take an ideal input transition, and they carry no on-chip variation, which the tool leaves out.
+The boundary SDC therefore derates them by 5% like any cell. A view has one delay per arc, so its
+clock-to-output delay serves both setup and hold.
+
+``make check-handoff`` compares every port's worst setup and hold slack of each view with flat timing of the
+top, its tiles' netlists and both levels' parasitics, under the same boundary SDC, at SS and FF in both
+modes. The tolerance is 10 ps. ``rst_n`` and ``ring_rst_n`` are not compared, because their maximum delay
+ignores clock latency, which the views' arcs contain.
+
+.. list-table:: Views against flat timing, functional mode, run r06d
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Setup, view minus flat
+     - Hold, view minus flat
+   * - inputs
+     - SS
+     - +28 to +49 ps
+     - +18 to +38 ps
+   * - inputs
+     - FF
+     - +16 to +26 ps
+     - +12 to +24 ps
+   * - outputs
+     - SS
+     - -13 to -10 ps
+     - +23 to +93 ps
+   * - outputs
+     - FF
+     - -6 to -5 ps
+     - +13 to +51 ps
+   * - scan ports, which reach the tiles
+     - SS
+     - -153 to +49 ps
+     - up to +161 ps
+   * - scan ports, which reach the tiles
+     - FF
+     - -105 to +28 ps
+     - up to +112 ps
+
+A positive difference means that the view is optimistic. The inputs are optimistic because the tool derates
+neither the macro's clock tree nor its data paths inside a setup or hold arc, and the outputs' hold because
+one delay serves both checks. The scan ports reach the tiles, which the top's views see only through the
+tiles' own views, written by the same tool. In shift, ``scan_en`` is 273 ps optimistic at SS.
+
+Flat timing finds a setup miss at ``cull_grid_valid`` at SS (-10.6 ps, which the view shows as -20.8 ps),
+and three hold misses at FF that the views hide: ``cull_req_depth[4]`` (-1.7 ps), ``scan_out[0]``
+(-3.0 ps) and ``scan_out[1]`` (-2.0 ps).
+Until the views are corrected, time the macro's boundary flat with the netlists and SPEF, and use the views
+for placement and early timing only.
+
+What rests on estimates
+-----------------------
+
+- The SRAMs' timing views are typical only. The flow times them at every corner with a 10% derate, so every
+  path through an SRAM is an estimate.
+- The SRAMs' power is the platform Liberty's plus the specification's figure, so the power and the drop are
+  estimates.
+- LVS compares the layout with the SRAMs' and the tiles' LEF pins, because the platform has no SRAM layout
+  and the kit no device deck.
+- The parasitics of every corner come from the platform's one set of extraction rules.
+
+Open items
+----------
+
+Each of these stands in signoff/pending or the README with its figure.
+
+.. list-table:: Open items, run r06d
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup of the top at SS
+     - -215.3 ps on 82 endpoints (crossbar lane FIFO to bank update, SRAM read data into the hole fill)
+   * - hold of the top at FF
+     - -24.4 ps on 350 endpoints (ring node); -28.1 ps flat at the tile-to-top eviction boundary
+   * - ``cull_grid_valid`` against its 330 ps budget, flat at SS
+     - -10.6 ps (the view gives -20.8 ps)
+   * - clock skew through both levels
+     - 107.2 ps against 100 ps
+   * - clock slew at TT
+     - 79.7 ps against 60 ps at 38 clock pins
+   * - data slew at SS
+     - 0.472 ns against 0.32 ns at 7 pins
+   * - static drop in the top
+     - 8.39% on ``VDD`` and 7.69% on ``VSS`` against 2.6%
+   * - the tile's whole sign-off run after the crossbar change
+     - not run
+   * - timing views against flat timing
+     - outside the 10 ps tolerance, up to 161 ps (see Timing views)
+   * - hold at the boundary, flat at FF
+     - -3.0 ps at ``scan_out[0]``, -1.7 ps at ``cull_req_depth[4]``
+   * - SRAM layout
+     - to be supplied by you

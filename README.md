@@ -72,7 +72,7 @@ on the placed tile's abstract), the early sign-off of both levels on their place
 scan check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels to GDS from the checkout, runs `signoff run` on each level, the tile first,
-and then the project's own checks on the routed databases. It takes hours and runs outside CI.
+then the project's own checks on the routed databases, and last writes and checks the hand-off views. It takes hours and runs outside CI.
 
 | Command | Result |
 |---|---|
@@ -82,6 +82,8 @@ and then the project's own checks on the routed databases. It takes hours and ru
 | `signoff run signoff/occ_tile.toml` | the tile's whole sign-off run |
 | `make nara_occ-detail_place`, `make nara_occ-finish` | the same for the top, on the routed tile's views |
 | `make nara_occ-power-sources` | writes the top's bump feed points to `signoff/nara_occ.power.toml` |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes at SS, TT and FF, boundary SDC, netlists and SPEF of both levels, from the routed databases (`HANDOFF_DEPS="occ_tile-views nara_occ-finish"` builds those first) |
+| `make check-handoff` | the views against the routed DEF, the GDS and flat timing |
 | `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
@@ -92,7 +94,7 @@ changed. `build/` may be a link to a folder elsewhere.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, implementation plan, design review |
+| `doc/` | specification, interface, implementation plan, design review, integration notes |
 | `rtl/`, `sim/` | RTL, one module per file, and the simulation models of the SRAMs and the clock-gate cell |
 | `tb/` | the self-checking bench `nara_occ_tb` |
 | `model/`, `tests/cases/` | the reference model, its case generator and the generated cases |
