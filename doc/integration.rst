@@ -141,8 +141,11 @@ bumps sit elsewhere, the drop inside the macro changes.
    * - power of the top over the warp of one eye (beat 0 to ``cull_grid_valid``, 431 to 9,196 ns)
      - 137.8 mW, of which the SRAMs 126.7 mW
      - r06d
-   * - power of one tile over the same window
-     - 10.6 mW
+   * - power of the top over the whole workload run (0 to 16,525 ns)
+     - 137.1 mW
+     - r06d
+   * - power of one tile over the warp window
+     - 10.6 mW (6.17 mW over the whole run, r05a)
      - r06d
    * - macro over that window, top and eight tiles
      - 222.9 mW, about 320 mA at 0.70 V
@@ -284,9 +287,11 @@ Timing views
 
 Each Liberty view was written by OpenROAD's ``write_timing_model`` in a session with one corner and the
 routed, extracted top, which uses the tiles' own views. The views were written without an input driver, so
-their arcs take an ideal input transition, and they carry no on-chip variation, which the tool leaves out.
-The boundary SDC therefore derates them by 5% like any cell. A view has one delay per arc, so its
-clock-to-output delay serves both setup and hold.
+their arcs take an ideal input transition. The tool leaves out on-chip variation, so the session measures
+each input's setup and hold slack with and without the 5% derate and raises that input's arcs by the
+difference. The clock-to-output arcs carry no derate, and the boundary SDC derates them by 5% like any cell.
+A view has one delay per arc, so its clock-to-output delay serves both setup and hold. Take setup from the
+SS view and hold from the FF view.
 
 ``make check-handoff`` compares every port's worst setup and hold slack of each view with flat timing of the
 top, its tiles' netlists and both levels' parasitics, under the same boundary SDC, at SS and FF in both
@@ -300,14 +305,10 @@ ignores clock latency, which the views' arcs contain.
      - Corner
      - Setup, view minus flat
      - Hold, view minus flat
-   * - inputs
-     - SS
-     - +28 to +49 ps
-     - +18 to +38 ps
-   * - inputs
-     - FF
-     - +16 to +26 ps
-     - +12 to +24 ps
+   * - inputs to the top's registers
+     - SS, FF
+     - -0.1 to 0 ps
+     - 0 ps
    * - outputs
      - SS
      - -13 to -10 ps
@@ -318,23 +319,22 @@ ignores clock latency, which the views' arcs contain.
      - +13 to +51 ps
    * - scan ports, which reach the tiles
      - SS
-     - -153 to +49 ps
+     - -153 to +30 ps
      - up to +161 ps
    * - scan ports, which reach the tiles
      - FF
-     - -105 to +28 ps
-     - up to +112 ps
+     - -105 to +15 ps
+     - up to +104 ps
 
-A positive difference means that the view is optimistic. The inputs are optimistic because the tool derates
-neither the macro's clock tree nor its data paths inside a setup or hold arc, and the outputs' hold because
-one delay serves both checks. The scan ports reach the tiles, which the top's views see only through the
-tiles' own views, written by the same tool. In shift, ``scan_en`` is 273 ps optimistic at SS.
+A positive difference means that the view is optimistic. The outputs' hold is optimistic because one delay
+serves both checks. The scan ports and ``scan_en`` reach the tiles, which the top's views see only through
+the tiles' own views, and those carry no derate either. In shift, ``scan_en`` is 231 ps optimistic at SS and
+104 ps at FF.
 
-Flat timing finds a setup miss at ``cull_grid_valid`` at SS (-10.6 ps, which the view shows as -20.8 ps),
-and three hold misses at FF that the views hide: ``cull_req_depth[4]`` (-1.7 ps), ``scan_out[0]``
-(-3.0 ps) and ``scan_out[1]`` (-2.0 ps).
-Until the views are corrected, time the macro's boundary flat with the netlists and SPEF, and use the views
-for placement and early timing only.
+Flat timing finds a setup miss at ``cull_grid_valid`` at SS (-10.6 ps, which the view shows as -20.8 ps)
+and three hold misses at FF: ``cull_req_depth[4]`` (-1.7 ps, shown by the view too), ``scan_out[0]``
+(-3.0 ps) and ``scan_out[1]`` (-2.0 ps), which the view hides (+64.7 ps and +101.7 ps). Until the views are
+corrected, time the outputs, the scan ports and ``scan_en`` flat with the netlists and SPEF.
 
 What rests on estimates
 -----------------------
@@ -374,8 +374,9 @@ Each of these stands in signoff/pending or the README with its figure.
    * - the tile's whole sign-off run after the crossbar change
      - not run
    * - timing views against flat timing
-     - outside the 10 ps tolerance, up to 161 ps (see Timing views)
+     - inputs within 0.1 ps; outputs' hold up to 93 ps and the tiles' scan ports up to 161 ps optimistic
+       (see Timing views)
    * - hold at the boundary, flat at FF
-     - -3.0 ps at ``scan_out[0]``, -1.7 ps at ``cull_req_depth[4]``
+     - -3.0 ps at ``scan_out[0]``, -2.0 ps at ``scan_out[1]``, -1.7 ps at ``cull_req_depth[4]``
    * - SRAM layout
      - to be supplied by you
