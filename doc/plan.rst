@@ -218,9 +218,9 @@ tiles' mean clock arrival, is clocked at 130.1 ps. The tile must therefore hold 
 leaves about 10 ps for the top's clock balancing after routing. The budget costs the tile about 30 ps of delay
 at FF on each registered output, against 300 ps of setup slack on those paths.
 
-The tile's timing views carry nominal delays. A view has one arc for setup and hold, so a view written with the
-late derate gave the top a clock-to-output 27 ps too late at FF, and the top's own hold repair did not see the
-boundary paths. The top derates the view's arcs like every other cell.
+The tile's timing views have one arc for each output, taken from its latest path without the derates, and the
+top uses it for hold as well. At FF the top therefore saw the eviction outputs 27 ps later than flat timing does,
+and its own hold repair left the boundary paths alone. The outputs' hold budget puts that repair into the tile.
 
 IR drop
 -------

@@ -1,6 +1,11 @@
 include = ["signoff/nara_occ.limits.toml", "signoff/nara_occ.power.toml"]
 design = "designs/nara_occ.json"
 
+# Power over the warp of the bench's sustained workload run
+power.workload = "test=workload"
+power.from_ns = "frame_start_ns"
+power.to_ns = "grid_valid_ns"
+
 [files]
 synth = "build/nara_occ/1_synth.v"
 odb = "build/nara_occ/6_final.odb"

@@ -1,6 +1,11 @@
 include = "signoff/occ_tile.limits.toml"
 design = "designs/occ_tile.json"
 
+# Power over the warp of the bench's sustained workload run
+power.workload = "test=workload"
+power.from_ns = "frame_start_ns"
+power.to_ns = "grid_valid_ns"
+
 [files]
 synth = "build/occ_tile/1_synth.v"
 odb = "build/occ_tile/6_final.odb"

@@ -22,11 +22,9 @@ if {$source eq "3_place"} {
     read_sdc constraints/$level.func.sdc
 }
 
-# Write nominal delays
-# The view has one arc for setup and hold, which the late derate would make the late clock-to-output in the
-# fast corner's hold checks as well. The top derates the view's arcs as it does every cell.
-unset_timing_derate
-
+# Write the view
+# write_timing_model leaves the derates out and gives each output one arc, from its latest path, for setup and
+# hold alike. The outputs' hold budget in the constraints covers what that hides from the top.
 write_timing_model -library_name occ_tile_$corner -cell_name occ_tile $build/occ_tile_$corner.lib
 puts "Wrote $build/occ_tile_$corner.lib from $source"
 
