@@ -5,6 +5,8 @@ set corners {SS TT FF}
 set eco_hold_margin 15
 set eco_hold_trigger 0
 set eco_setup_room 50
+set eco_setup_margin 5
+set eco_hold_room 20
 set eco_hold_buffers 1
 set eco_new_cells 1
 source flow/common/corners.tcl
@@ -82,6 +84,68 @@ if {[info procs clock_eco] ne ""} {
     clock_eco
 } else {
     puts "eco: no clock change at $level"
+}
+
+# Speed the data paths of setup misses by swapping their cells to SLVT, where hold allows
+# The cell nearest the endpoint whose output keeps hold_room of hold slack goes first, one a path in each round.
+# SLVT cells have the same outline and pins, so the routed wires stay valid.
+proc speed_setup_paths {margin hold_room rounds} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set candidates {}
+        foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max $margin \
+                              -group_path_count 2000 -endpoint_path_count 1] {
+            set end_name [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+            set cells {}
+            foreach point [lreverse [get_property $path_end points]] {
+                set pin [get_property $point pin]
+                set name [get_full_name $pin]
+                if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                if {[get_full_name [get_cells -of_objects $pin]] ne $end_name} {
+                    lappend cells $pin
+                }
+            }
+            lappend candidates $cells
+        }
+        set chosen {}
+        foreach cells $candidates {
+            foreach pin $cells {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[dict exists $chosen [$inst getName]]} {
+                    break
+                }
+                if {![regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] _ASAP7_75t_SL other]} {
+                    continue
+                }
+                set master [[ord::get_db] findMaster $other]
+                if {$master eq "NULL" || [catch {get_property $pin slack_min} hold]
+                    || ![string is double -strict $hold] || $hold < $hold_room} {
+                    continue
+                }
+                dict set chosen [$inst getName] [list $inst $master]
+                break
+            }
+        }
+        dict for {name change} $chosen {
+            [lindex $change 0] swapMaster [lindex $change 1]
+            incr swapped
+        }
+        puts [format "eco: setup round %d: %d paths under %.1f ps, %d cells to SLVT, worst setup %.1f ps" $round \
+                  [llength $candidates] $margin [dict size $chosen] [sta::worst_slack -max]]
+        if {![dict size $chosen]} {
+            break
+        }
+    }
+    puts "eco: $swapped data path cells swapped to SLVT for setup"
+}
+
+set setup_before [sta::worst_slack -max]
+if {$setup_before < $eco_setup_margin} {
+    speed_setup_paths $eco_setup_margin $eco_hold_room 8
+} else {
+    puts [format "eco: setup slack %.1f ps, no repair" $setup_before]
 }
 
 # Slow the data paths of hold misses by swapping their cells to RVT, where setup allows
