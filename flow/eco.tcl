@@ -7,8 +7,11 @@ set eco_hold_trigger 0
 set eco_setup_room 50
 set eco_setup_margin 5
 set eco_hold_room 20
-set eco_hold_buffers 1
-set eco_new_cells 1
+# Change by swaps alone, unless a level allows new cells
+# The incremental global route drops the detailed wires of every net on a swapped cell, which left the tile's
+# four setup swaps with open nets and 9,000 routing rule markers (run r07c).
+set eco_hold_buffers 0
+set eco_new_cells 0
 source flow/common/corners.tcl
 source flow/$level/cts.tcl
 if {[file exists flow/$level/eco.tcl]} {
