@@ -298,7 +298,24 @@ if {[dict size $touched]} {
 }
 puts "eco: changed and routed in [expr {[clock seconds] - $start}] s"
 
-write_db $build/5_2_eco.odb
+# Write the changed database from the routed one
+# Extraction in this session rewrites the wires in a way that the written database no longer holds (run r07d:
+# half the DEF's routes gone, 7,200 minimum area markers), so a session of its own applies the swaps to the
+# routed database.
+if {$eco_new_cells} {
+    write_db $build/5_2_eco.odb
+} else {
+    set swaps [open $build/5_2_eco.swaps w]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ne [lindex [dict get $instances_before [$inst getName]] 0]} {
+            puts $swaps "[$inst getName] $master"
+        }
+    }
+    close $swaps
+    exec openroad -no_init -exit flow/eco_apply.tcl > $build/logs/eco_apply.log 2>@1
+    puts [exec tail -n 1 $build/logs/eco_apply.log]
+}
 
 # Time the changed database on its own extracted wires
 read_extracted 5_2_eco
