@@ -229,6 +229,72 @@ the run reaches the stage that measures them.
      - 28,869
      - 4,180
      - r08
+   * - r07a
+     - occ_tile
+     - GDS and whole sign-off run
+     - +0.003
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 26,610
+     - 3,559
+     - r07
+   * - r07b
+     - occ_tile
+     - GDS and whole sign-off run
+     - -3.0
+     - -3
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - 3,559
+     - r07
+   * - r07e
+     - occ_tile
+     - ECO, GDS and whole sign-off run
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - 3,559
+     - r07
+   * - r09a
+     - nara_occ
+     - global route, 100 rounds, failed
+     - +7.1 (tree)
+     - 0
+     - +1.1 (tree)
+     - 109
+     - -
+     - 30,615
+     - -
+     - r09
+   * - r09b
+     - nara_occ
+     - global route, stopped after 45 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30,615
+     - -
+     - r09
+   * - r09c
+     - nara_occ
+     - global route with the cull banks' M6 freed, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30,615
+     - -
+     - r09
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

@@ -20,15 +20,15 @@ occ_tile,bench_evictions,4405
 occ_tile,bench_frame_start_ns,431
 occ_tile,bench_grid_valid_ns,9187
 occ_tile,bench_warp_cycles,8231
-occ_tile,cell_area_um2,4220.94
+occ_tile,cell_area_um2,4222.28
 occ_tile,core_area_um2,6552.84
 occ_tile,die_area_um2,6928.42
 occ_tile,excepted_endpoints,0
 occ_tile,exceptions,1
-occ_tile,hold_slack_ns,0.014911
+occ_tile,hold_slack_ns,0.013316
 occ_tile,period_ns,0.943
-occ_tile,power_mw,6.11664
-occ_tile,setup_slack_ns,3e-06
+occ_tile,power_mw,10.6135
+occ_tile,setup_slack_ns,0.00872
 occ_tile,synth_cells,26610
 occ_tile,timed_endpoints,17835
-occ_tile,wire_length_um,151206
+occ_tile,wire_length_um,151259

@@ -32,13 +32,6 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $band_offset \
     -number_of_straps [expr {int(($core_height - $band_offset) / 6.0)}]
 
-# Double the M6 straps in the band's rows
-# The clock taps and buffers between the banks sit up to 5 um from a 10.8 um pitch M6 strap, and a row of them
-# beside build bank 0 read the largest VSS drop.
-set band_m6_offset [expr {0.513 + 5.4 + 10.8 * ceil(($band_bottom - 5.913) / 10.8)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $band_m6_offset \
-    -number_of_straps [expr {int(($core_height - $band_m6_offset) / 10.8) + 1}]
-
 # Connect the layers
 # The V6 and V8 cut pitches keep the via arrays within the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -50,15 +43,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Cover the SRAMs with their own M5 to M7 mesh
 # A bank draws about 15 mA through its M4 rails. The core's M6 and M7 pitches put one strap of each net over a
-# build bank at best, so each bank gets dense straps on M5, M6 and M7 and joins the band's M8 straps directly.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.2 -pitch 2.88 -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid sram -layers {M7 M8}
+# build bank at best, so each bank gets dense straps on M5 and M7 and joins the band's M8 straps directly. Over
+# the cull banks the top's signals cross the band on M6, and with M6 straps at 4.32 um there global routing did
+# not converge (run r09b), so the cull banks keep M6 straps at 10.8 um only.
+define_pdn_grid -name build_sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid build_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid build_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid build_sram -layer M7 -width 0.544 -spacing 0.2 -pitch 2.88 -offset 0.5
+add_pdn_connect -grid build_sram -layers {M4 M5}
+add_pdn_connect -grid build_sram -layers {M5 M6}
+add_pdn_connect -grid build_sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid build_sram -layers {M7 M8}
+
+define_pdn_grid -name cull_sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid cull_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid cull_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid cull_sram -layer M7 -width 0.544 -spacing 0.2 -pitch 2.88 -offset 0.5
+add_pdn_connect -grid cull_sram -layers {M4 M5}
+add_pdn_connect -grid cull_sram -layers {M5 M6}
+add_pdn_connect -grid cull_sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid cull_sram -layers {M7 M8}
 
 # Join the tiles' M5 supply pins to the M6 straps
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo {1.0 1.0 1.0 1.0}

@@ -8,47 +8,56 @@ hardened lane tiles `occ_tile`.
 
 <img src="runs/img/r06_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: not signed off.** The lane tile `occ_tile` is signed off on its own (SIGNOFF PASS, run r05a). The top
-`nara_occ` is now routed to GDS with no detailed-routing violation and has been through a whole sign-off run in
-both modes (run r06d, `SIGNOFF FAIL`): 7 checks pass, the rest fail or are open, each in `signoff/pending` with
-its figure. The main misses are setup -215.3 ps and hold -24.4 ps at sign-off, static IR drop 8.4% (limit 2.6%),
-clock slew at TT and skew through both levels (107.2 ps). The RTL is frozen (see below). Top figures come from
-commit `1f7af23` (layout, run r06d); the tile's from commit `49b14f5` (run r05a).
+**Status: not signed off.** The lane tile `occ_tile` was rebuilt with hold budgets at its outputs, movable lane
+registers and a swap-only ECO after routing, and passes its whole sign-off run (SIGNOFF PASS, run r07e, commit
+`7f32351`). The top `nara_occ` was last routed in run r06d (`SIGNOFF FAIL`, commit `1f7af23`), before the RTL
+changes that followed that run. With those changes and the new power grid it has been placed and clocked
+(run r09), but its global routing does not converge: M6 over the cull banks stays congested, where the hole
+fill's wiring crosses the band. The top's routed figures below are therefore still those of run r06d and of the
+ECO run r08c on its database, and each miss is in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +24.2 ps, hold at FF +14.4 ps, extracted | r05a |
+| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r07e |
 | Core clock at SS, top | the same | routed, sign-off: setup -215.3 ps (82 endpoints), hold at FF -24.4 ps (350 endpoints) | r06d |
 | Core clock, flat through both levels | the same | func: setup at SS -215.3 ps, hold at FF -28.1 ps (589 endpoints); shift setup +4,473 ps; both levels routed and extracted | r06d |
 | Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | bench `+test=workload` |
 | Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
-| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,623 placed | r05a |
+| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r07e |
 | Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,615 after synthesis with the RTL changes after r06d (about 28,150 logic cells), tiles excluded | synthesis only |
-| Clock insertion delay | at most 595 ps from the corner pin | 593.3 ps, both levels routed and extracted | r06d |
-| Clock skew | at most 100 ps | 107.2 ps over 33,940 flops of both levels (same), missed | r06d |
+| Clock insertion delay | at most 595 ps from the corner pin | 577.9 ps after the clock ECO on r06d's routed top (593.3 ps before) | r08c |
+| Clock skew | at most 100 ps | 85.8 ps through both levels after the clock ECO (107.2 ps before) | r08c |
 | SLVT share | at most 28% of cells per level | tile 0.28%, top 0.29% | r05a, r06d |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.22% VDD, 0.20% VSS; top 8.39% VDD, 7.69% VSS, missed (SRAM power estimated) | r05a, r06d |
-| Register placement | each lane register within two rows of its site | 0 rows, with the registers held fixed (r01) | r05a |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 8.39% VDD, 7.69% VSS routed (r06d), 1.29% and 2.41% with the new grid on r06d's routes (estimate, SRAM power estimated) | r07e, r06d, r09 |
+| Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r07e |
 | Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.1% / 98.5%; no surviving mutant | CI, commit `49b14f5` |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` PASS; `nara_occ` FAIL (7 checks pass) | r05a, r06d |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` FAIL (7 checks pass) | r07e, r06d |
 
 ## What is closed and what is open
 
-Closed: the specification and the reference model, the RTL of both levels (frozen), the bench (seven runs, all
-pass), coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both
-levels to GDS, and the tile with a whole sign-off run that passes. The top's clock trunk is placed by script and
-routed on its own ahead of the signals (run r06), and the top is routed with no detailed-routing violation; its
-scan chains shift (`SCAN nara_occ PASS` on the routed database) and its SLVT share is 0.29%.
+Closed: the specification and the reference model, the RTL of both levels (frozen, with the changes after run
+r06d named in their commits), the bench (nine runs, with assertions on the crossbar's credits, FIFOs and fill
+read data), coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of
+both levels to GDS with an ECO stage after routing, and the tile with a whole sign-off run that passes (run
+r07e). The tile's lane registers move within their two-row limit, and the register check fails when the bound
+is taken away. The clock ECO of run r08c brought the clock tree check through both levels to a pass on r06d's
+routed top (insertion 577.9 ps, skew 85.8 ps). The hand-off views build with `make handoff` and are checked by
+`make check-handoff` (see doc/integration.rst).
 
-Open, each with its figure in `signoff/pending` (run r06d): the top's setup (SRAM read data and crossbar paths,
--215.3 ps) and hold (ring node, -24.4 ps; -28.1 ps flat at the tile-to-top eviction boundary); its static IR
-drop near the SRAMs (8.4%); clock slew at TT on 38 top clock pins; skew through both levels (107.2 ps); slew on
-seven data pins; the tile's whole run again after the crossbar change. The top's clock-domain crossings are now
-listed and pass on their own, but no whole run has used them. The lane registers are held fixed through repair,
-so the two-row check cannot yet fail. After run r06d the fill's SRAM read data are registered beside each
-build bank, and the crossbar crosses the north tile row register to register and grants a lane in consecutive
-cycles: the steered bench case takes 13,458 cycles for its 8,192 beats (16,289 with the registered grant). These
-RTL changes have been synthesized and placed (setup +22.4 ps with ideal clocks), not routed.
+Open, each with its figure in `signoff/pending`:
+- the top's routing with the RTL changes and the new grid: global routing does not converge over the cull banks
+  (run r09);
+- the top's setup and hold at sign-off (r08c on r06d's database: setup -230.0 ps, hold at FF -17.1 ps), which the
+  RTL changes address but no routed top has measured;
+- the top's static IR drop (8.39% routed in r06d; 1.29% and 2.41% with the new grid on r06d's routes);
+- clock slew at TT on 38 top clock pins, and slew on seven data pins (r06d);
+- flat hold at the tile-to-top boundary (-28.1 ps in r06d), for which the tile now holds its outputs 80 ps
+  (doc/plan.rst, section Tile hold budgets), not yet measured under a routed top;
+- the top's whole sign-off run with the crossings and levels checks, the hand-off check's timing comparison, and
+  `make signoff` from a clean checkout, which has not been run.
+
+The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
+workload 8,231 cycles.
 
 ## RTL freeze
 
