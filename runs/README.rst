@@ -220,7 +220,7 @@ the run reaches the stage that measures them.
      - r06
    * - r08c
      - nara_occ
-     - ECO on r06d's routed database, GDS
+     - ECO on r06d's routed database, GDS (figures do not stand: routes lost, see r07)
      - -230.0
      - -3,944
      - -17.1

@@ -1,6 +1,14 @@
 r08: clock and hold change on the routed top
 ==============================================
 
+.. note::
+
+   The figures of r08c do not stand. The stage wrote ``5_2_eco.odb`` from the session in which it had extracted
+   the routed wires, and the database so written holds about half of the routes: written as DEF, r06d's
+   ``5_route.odb`` takes 51.6 MB and r08c's ``5_2_eco.odb`` 27.4 MB, with the same 40,968 routed nets. The same
+   fault broke the tile's routing check in run r07d. The stage now applies its swaps to the routed database in a
+   session of its own (run r07e). r08c has not been run again.
+
 The routed top of run r06d misses hold at every corner and the clock tree check's skew through both levels.
 ``flow/eco.tcl`` (``make nara_occ-eco``) now runs between detailed routing and finishing on ``5_route.odb``. It
 extracts the routed wires as finishing does, reads them at SS, TT and FF, changes the clock tree and the hold

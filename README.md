@@ -13,8 +13,8 @@ registers and a swap-only ECO after routing, and passes its whole sign-off run (
 `7f32351`). The top `nara_occ` was last routed in run r06d (`SIGNOFF FAIL`, commit `1f7af23`), before the RTL
 changes that followed that run. With those changes and the new power grid it has been placed and clocked
 (run r09), but its global routing does not converge: M6 over the cull banks stays congested, where the hole
-fill's wiring crosses the band. The top's routed figures below are therefore still those of run r06d and of the
-ECO run r08c on its database, and each miss is in `signoff/pending`.
+fill's wiring crosses the band. The top's routed figures below are therefore still those of run r06d, and each miss
+is in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -25,8 +25,8 @@ ECO run r08c on its database, and each miss is in `signoff/pending`.
 | Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
 | Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r07e |
 | Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,615 after synthesis with the RTL changes after r06d (about 28,150 logic cells), tiles excluded | synthesis only |
-| Clock insertion delay | at most 595 ps from the corner pin | 577.9 ps after the clock ECO on r06d's routed top (593.3 ps before) | r08c |
-| Clock skew | at most 100 ps | 85.8 ps through both levels after the clock ECO (107.2 ps before) | r08c |
+| Clock insertion delay | at most 595 ps from the corner pin | 593.3 ps, both levels routed and extracted | r06d |
+| Clock skew | at most 100 ps | 107.2 ps over 33,940 flops of both levels, missed (the clock ECO's 85.8 ps of run r08c rests on a database that lost routes) | r06d |
 | SLVT share | at most 28% of cells per level | tile 0.28%, top 0.29% | r05a, r06d |
 | Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 8.39% VDD, 7.69% VSS routed (r06d), 1.29% and 2.41% with the new grid on r06d's routes (estimate, SRAM power estimated) | r07e, r06d, r09 |
 | Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r07e |
@@ -40,15 +40,17 @@ r06d named in their commits), the bench (nine runs, with assertions on the cross
 read data), coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of
 both levels to GDS with an ECO stage after routing, and the tile with a whole sign-off run that passes (run
 r07e). The tile's lane registers move within their two-row limit, and the register check fails when the bound
-is taken away. The clock ECO of run r08c brought the clock tree check through both levels to a pass on r06d's
-routed top (insertion 577.9 ps, skew 85.8 ps). The hand-off views build with `make handoff` and are checked by
+is taken away. The hand-off views build with `make handoff` and are checked by
 `make check-handoff` (see doc/integration.rst).
 
 Open, each with its figure in `signoff/pending`:
 - the top's routing with the RTL changes and the new grid: global routing does not converge over the cull banks
   (run r09);
-- the top's setup and hold at sign-off (r08c on r06d's database: setup -230.0 ps, hold at FF -17.1 ps), which the
-  RTL changes address but no routed top has measured;
+- the top's setup and hold at sign-off (r06d: setup -215.3 ps, hold at FF -24.4 ps), which the RTL changes
+  address but no routed top has measured;
+- the clock tree check through both levels (r06d: skew 107.2 ps). The clock ECO of run r08c read 577.9 ps and
+  85.8 ps, but its database had lost about half of its routes when it was written (found in run r07), so those
+  figures do not stand;
 - the top's static IR drop (8.39% routed in r06d; 1.29% and 2.41% with the new grid on r06d's routes);
 - clock slew at TT on 38 top clock pins, and slew on seven data pins (r06d);
 - flat hold at the tile-to-top boundary (-28.1 ps in r06d), for which the tile now holds its outputs 80 ps
