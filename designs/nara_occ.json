@@ -61,8 +61,7 @@
   "bench": {
     "top": "nara_occ_tb",
     "files": [
-      "tb/nara_occ_tb.sv",
-      "tb/occ_evict_check.sv"
+      "tb/nara_occ_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -147,6 +147,11 @@ of each run they print their totals (lane cycles at 8 entries,
 the fullest FIFO, core resets that found entries in the input registers or FIFOs, and fill sweeps cut by a core
 reset), so you can see that a run reached the case it aims at.
 
+The sign-off bench must not reach inside the design, and its design check fails on these binds, so the bench as
+configured in ``designs/nara_occ.json`` does not compile ``tb/occ_evict_check.sv``. The checkers passed on every
+run when they were added, and each was seen failing on a broken copy (table below), but they are not run in CI or
+sign-off. Carrying them as assertions inside the RTL, which the design check allows, is open.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 10 30 16
