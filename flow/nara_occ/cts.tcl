@@ -436,11 +436,19 @@ proc build_clock_tree {} {
     }
     lappend tree_nets ring_clk
     estimate_parasitics -placement
+    # Leaf clusters of at most 20 um, and long clock wires repaired: run r06d's leaves spanned up to 55 um from
+    # a BUFx16f, and their 38 register pins saw 79.7 ps of slew at TT against the limit of 60 ps. No non-default
+    # rule on the trees' root nets: over the cull banks the global router gave up the hole fill's gated roots'
+    # rules one at a time and began its overflow rounds again after each (GRT-0273, runs r09b and r09c). The
+    # trunk keeps its own route.
     clock_tree_synthesis \
         -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
         -root_buf BUFx16f_ASAP7_75t_L \
         -clk_nets [join $tree_nets " "] \
-        -sink_clustering_enable
+        -sink_clustering_enable \
+        -sink_clustering_max_diameter 20 \
+        -apply_ndr none \
+        -repair_clock_nets
 
 }
 
