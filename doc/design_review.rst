@@ -148,9 +148,10 @@ the fullest FIFO, core resets that found entries in the input registers or FIFOs
 reset), so you can see that a run reached the case it aims at.
 
 The sign-off bench must not reach inside the design, and its design check fails on these binds, so the bench as
-configured in ``designs/nara_occ.json`` does not compile ``tb/occ_evict_check.sv``. The checkers passed on every
-run when they were added, and each was seen failing on a broken copy (table below), but they are not run in CI or
-sign-off. Carrying them as assertions inside the RTL, which the design check allows, is open.
+configured in ``designs/nara_occ.json`` does not compile ``tb/occ_evict_check.sv``. The checks that one module
+can state from its own signals are therefore also written as assertions in the RTL (section Crossbar and fill
+assertions), and these run in every bench run, in CI and at sign-off. The checkers passed on every run when they
+were added, and each was seen failing on a broken copy (table below).
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,114 @@ repository:
    * - fill read register loaded in the read cycle
      - ``workload``
      - fill read data against the word read two cycles earlier
+
+Crossbar and fill assertions
+----------------------------
+
+The checks that one module can state from its own signals are written as assertions in the RTL. The crossbar
+also reads the slot occupancy of its own FIFOs. Verilator checks the assertions in every bench run, so they run
+in CI and at sign-off. Synthesis reads the RTL with ``--ignore-assertions`` and then runs ``chformal -remove``,
+and ``make occ_tile-synth nara_occ-synth`` writes byte-identical netlists at both levels with and without them.
+Icarus, in ``make check-xprop``, cannot parse the concurrent assertions and skips them
+(``-gsupported-assertions``).
+
+The credits of a lane are split between two levels. The tile's own part is its credit count, the credit on its
+way in and the eviction in its output register. The crossbar's part is the input register, the FIFO and the
+credit register. Each part is held to 8, and the crossbar's part may change only by one arrival in and one
+returned credit out per cycle. The exact sum of 8 over both parts and the lane's eviction stage needs the tile's
+credit register, which is inside the hardened tile, so it stays in ``occ_evict_check``. So do the checks that
+compare entries across modules:
+
+- every pop is the oldest entry pushed into that lane,
+- every bank update is the eviction popped for that bank one cycle earlier,
+- the evictions that the tiles sent match those that the banks took, and ``eviction_count`` matches both,
+- the fill read data match the word in the macro's array at the read edge (``occ_fill_read_check``).
+
+Each assertion was seen to fail on a broken copy of the RTL, built outside the repository with
+``verilator --binary --timing``. The runs of the bench were repeated with ``+verilator+error+limit+1000000``, so
+that every assertion that fired was listed, not only the first. The copies marked with an asterisk ran only
+``workload``, ``steered`` and ``evict_reset``, after the properties had been written in the form that Icarus
+parses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 28 24
+
+   * - Module
+     - Assertion
+     - Broken copy
+     - Runs in which it fired
+   * - ``occ_tile_evict``
+     - eviction sent without a credit
+     - ``credit_available`` tied high (*)
+     - ``workload``, ``steered``, ``evict_reset``
+   * - ``occ_tile_evict``
+     - credits, the returning credit and the output register hold more than 8
+     - credit count reset to 9 (*)
+     - ``workload``, ``steered``, ``evict_reset``
+   * - ``occ_evict_xbar``
+     - lane holds more than 8 entries and returning credits
+     - tile credits set to 9
+     - ``steered``, ``steered_ahead``, ``evict_reset``
+   * - ``occ_evict_xbar``
+     - lane entries and returning credits do not follow its arrivals and returns
+     - credit returned for granted pops only, not for end marks (*)
+     - ``workload``, ``steered``, ``evict_reset``
+   * - ``occ_evict_fifo``
+     - written over an occupied slot
+     - tile credits set to 9
+     - ``steered``, ``steered_ahead``, ``evict_reset``
+   * - ``occ_evict_fifo``
+     - pushed while holding 8 entries
+     - tile credits set to 9
+     - ``steered``, ``steered_ahead``, ``evict_reset``
+   * - ``occ_evict_fifo``
+     - popped while empty
+     - end marks popped without ``head_valid``
+     - seven of the nine runs (not ``workload``, ``reset_sweep``)
+   * - ``occ_evict_fifo``
+     - entry count does not follow push and pop
+     - a push lost when the head register loads in the same cycle (*)
+     - ``workload``, ``steered``, ``evict_reset``
+   * - ``occ_evict_xbar``
+     - bank takes evictions of two lanes in one cycle
+     - arbiter grants every request
+     - every run except ``pose_wait`` and ``reset_sweep``
+   * - ``occ_evict_xbar``
+     - bank grants a lane that does not request it
+     - arbiter mask taken without the requests
+     - every run
+   * - ``occ_evict_xbar``
+     - lane popped without a head or without a grant
+     - every head popped (*)
+     - ``workload``, ``steered``, ``evict_reset``
+   * - ``occ_evict_xbar``
+     - lane end mark granted to a bank
+     - end marks request the bank of their cell field
+     - every run
+   * - ``occ_evict_xbar``
+     - lane holds an eviction after its end mark
+     - end marks not cleared at ``frame_start``
+     - ``ahead``, ``framing``, ``pose_wait``, ``ring_reset``, ``steered``, ``steered_ahead``
+   * - ``occ_evict_xbar``
+     - ``end_marks_done`` while lanes still hold evictions
+     - ``end_marks_done`` from the end mark of any lane
+     - every run except ``reset_sweep``
+   * - ``occ_build_bank``
+     - fill read meets an update
+     - hole fill reads while it is not running
+     - every run
+   * - ``occ_build_bank``
+     - fill read data differ from the macro's word of the cycle after the read
+     - fill read register loaded in the read cycle (*)
+     - ``workload``, ``steered``, ``evict_reset``
+   * - ``occ_hole_fill``
+     - word taken into the window without its read two cycles earlier
+     - neighbour words read in the second cycle of each row (*)
+     - ``workload``, ``steered``, ``evict_reset``
+
+Three of these copies pass the bench's own checks and every other assertion: credits returned for granted pops
+only, ``end_marks_done`` from any lane, and the hole fill reading while it is not running. Without the
+assertions the sign-off bench would not have caught them. With the assertions in place, ``signoff run
+signoff/nara_occ.toml --only lock,design,bench,coverage,mutants`` passes (lines 99.2%, branches 98.5%, no
+surviving mutant), and so does the same run of ``signoff/occ_tile.toml`` (100% and 100%, no surviving mutant).

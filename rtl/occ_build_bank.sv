@@ -126,4 +126,19 @@ module occ_build_bank (
   assign idle = ~(upd_valid | stage_valid | stage_clear);
   assign write_strobe = stage_valid;
 
+  // Check the fill read port and register
+  // An update takes the read port from the fill, so the two must never meet.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fill_read_valid && upd_valid))
+        else $error("build bank: fill read of address %0d meets an update", fill_read_address);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !($past(rst_n) && $past(rst_n, 2) && $past(fill_read_valid, 2))
+                   || fill_read_data == $past(read_word))
+    else $error("build bank: fill read data %016x, the macro returned %016x for address %0d", fill_read_data,
+                $past(read_word), $past(fill_read_address, 2));
+
 endmodule

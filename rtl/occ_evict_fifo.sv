@@ -89,4 +89,23 @@ module occ_evict_fifo #(
       head_data <= ring_data;
   end
 
+  // Check the slots and the entry count
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pop && !head_valid))
+        else $error("evict FIFO: popped while empty");
+      assert (!(push && (occupied & write_slot & ~({SLOTS{head_load}} & read_slot)) != '0))
+        else $error("evict FIFO: written over an occupied slot");
+      assert (!(push && $countones(occupied) + int'(head_valid) - int'(pop) > SLOTS))
+        else $error("evict FIFO: pushed while holding %0d entries", $countones(occupied) + int'(head_valid));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(rst_n) || $countones(occupied) + int'(head_valid)
+                                    == $past($countones(occupied) + int'(head_valid) + int'(push) - int'(pop)))
+    else $error("evict FIFO: holds %0d entries, one cycle after %0d with push %0b and pop %0b",
+                $countones(occupied) + int'(head_valid), $past($countones(occupied) + int'(head_valid)),
+                $past(push), $past(pop));
+
 endmodule

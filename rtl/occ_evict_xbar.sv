@@ -176,4 +176,56 @@ module occ_evict_xbar (
       eviction_count <= count_sum[17:0];
   end
 
+  // Check each bank's grants
+  for (genvar b = 0; b < 8; b++) begin : g_bank_check
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert ($onehot0(grant[b]))
+          else $error("evict crossbar: bank %0d takes evictions of lanes %08b in one cycle", b, grant[b]);
+        assert ((grant[b] & ~request[b]) == '0)
+          else $error("evict crossbar: bank %0d grants lanes %08b, which request %08b", b, grant[b], request[b]);
+      end
+    end
+  end
+
+  // Check each lane's credits, pops and end mark
+  // The input register, the FIFO and the credit register hold the part of the lane's eight credits that the
+  // crossbar has taken and not yet returned. Their sum moves only with an arrival and a returned credit.
+  for (genvar k = 0; k < 8; k++) begin : g_lane_check
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (int'(arrive_valid[k]) + $countones(g_lane[k].u_fifo.occupied) + int'(head_valid[k])
+                + int'(evt_credit[k]) <= 8)
+          else $error("evict crossbar: lane %0d holds %0d entries and %0d returning credits, more than 8", k,
+                      int'(arrive_valid[k]) + $countones(g_lane[k].u_fifo.occupied) + int'(head_valid[k]),
+                      evt_credit[k]);
+        assert (!pop[k] || (head_valid[k] && (head_last[k] || granted[k])))
+          else $error("evict crossbar: lane %0d popped without a head or without a grant", k);
+        assert (!(head_valid[k] && head_last[k] && granted[k]))
+          else $error("evict crossbar: lane %0d end mark granted to a bank", k);
+        assert (!end_mark[k] || !(evt_valid[k] || arrive_valid[k] || head_valid[k]
+                                  || g_lane[k].u_fifo.occupied != '0))
+          else $error("evict crossbar: lane %0d holds an eviction after its end mark", k);
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !$past(rst_n) || int'(arrive_valid[k]) + $countones(g_lane[k].u_fifo.occupied)
+                                      + int'(head_valid[k]) + int'(evt_credit[k])
+                                      == $past(int'(arrive_valid[k]) + $countones(g_lane[k].u_fifo.occupied)
+                                               + int'(head_valid[k]) + int'(evt_credit[k])
+                                               + int'(evt_valid[k]) - int'(evt_credit[k])))
+      else $error("evict crossbar: lane %0d entries and returning credits do not follow its arrivals and returns",
+                  k);
+  end
+
+  // Check the drain
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!end_marks_done || (evt_valid | arrive_valid | head_valid) == '0)
+        else $error("evict crossbar: end_marks_done while lanes %08b still hold evictions",
+                    evt_valid | arrive_valid | head_valid);
+    end
+  end
+
 endmodule

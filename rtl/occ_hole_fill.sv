@@ -305,4 +305,13 @@ module occ_hole_fill (
                                  even_row[{write_second, 1'(BANK_COLUMN), 1'b0}]};
   end
 
+  // Check that every word taken into the window was read two cycles earlier, from the row of its slot
+  for (genvar b = 0; b < 8; b++) begin : g_read_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(tag_valid[3] && (own_select[b] || (!tag_phase[3] && (west_select[b] || east_select[b]))))
+                     || ($past(build_read_valid[b], 2) && $past(build_read_address[b][6:1], 2) == tag_slot[3][5:0]))
+      else $error("hole fill: bank %0d word taken for slot %0d without its read two cycles earlier", b,
+                  tag_slot[3]);
+  end
+
 endmodule

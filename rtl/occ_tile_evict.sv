@@ -69,4 +69,17 @@ module occ_tile_evict (
   assign evt_depth = evt_depth_q;
   assign evt_last = evt_last_q;
 
+  // Check the credits
+  // The count, the credit on its way in and the eviction in the output register are the tile's part of its
+  // eight credits. The crossbar checks the part that it holds.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(evict_valid && credits_q == 4'd0))
+        else $error("tile evict: eviction sent without a credit");
+      assert (int'(credits_q) + int'(credit_return_q) + int'(evt_valid_q) <= int'(CREDITS))
+        else $error("tile evict: %0d credits, %0d returning and %0d in the output register, more than %0d",
+                    credits_q, credit_return_q, evt_valid_q, CREDITS);
+    end
+  end
+
 endmodule

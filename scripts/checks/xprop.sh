@@ -37,7 +37,7 @@ fi
 
 # Compile
 echo "xprop: compiling $(echo $files | wc -w) RTL files with iverilog -g2012"
-iverilog -g2012 -s xprop_tb -o $work/xprop.vvp scripts/checks/xprop_tb.sv $files $models \
+iverilog -g2012 -gsupported-assertions -s xprop_tb -o $work/xprop.vvp scripts/checks/xprop_tb.sv $files $models \
     > $work/compile.log 2>&1 || { tail -20 $work/compile.log; fail "compile failed, see $work/compile.log"; }
 
 # Simulate

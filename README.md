@@ -36,8 +36,8 @@ is in `signoff/pending`.
 ## What is closed and what is open
 
 Closed: the specification and the reference model, the RTL of both levels (frozen, with the changes after run
-r06d named in their commits), the bench (nine runs; its checkers on the crossbar's credits, FIFOs and fill read
-data bind into the design, which the design check forbids, so they are not compiled into it), coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of
+r06d named in their commits), the bench (nine runs, which check the RTL's assertions on the crossbar's credits and
+FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds), coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of
 both levels to GDS with an ECO stage after routing, and the tile with a whole sign-off run that passes (run
 r07e). The tile's lane registers move within their two-row limit, and the register check fails when the bound
 is taken away. The hand-off views build with `make handoff` and are checked by
