@@ -151,7 +151,9 @@ The sign-off bench must not reach inside the design, and its design check fails 
 configured in ``designs/nara_occ.json`` does not compile ``tb/occ_evict_check.sv``. The checks that one module
 can state from its own signals are therefore also written as assertions in the RTL (section Crossbar and fill
 assertions), and these run in every bench run, in CI and at sign-off. The checkers passed on every run when they
-were added, and each was seen failing on a broken copy (table below).
+were added, and each was seen failing on a broken copy (table below). With the assertions in place, the bench
+compiled with ``tb/occ_evict_check.sv`` added passes all nine runs again. Lanes are at 8 entries for 17,621,
+18,070 and 50,933 lane cycles in ``steered``, ``steered_ahead`` and ``evict_reset``, so the limits are reached.
 
 .. list-table::
    :header-rows: 1
@@ -243,10 +245,8 @@ compare entries across modules:
 - the fill read data match the word in the macro's array at the read edge (``occ_fill_read_check``).
 
 Each assertion was seen to fail on a broken copy of the RTL, built outside the repository with
-``verilator --binary --timing``. The runs of the bench were repeated with ``+verilator+error+limit+1000000``, so
-that every assertion that fired was listed, not only the first. The copies marked with an asterisk ran only
-``workload``, ``steered`` and ``evict_reset``, after the properties had been written in the form that Icarus
-parses.
+``verilator --binary --timing``. All nine runs of the bench were repeated on each copy with
+``+verilator+error+limit+1000000``, so that every assertion that fired was listed, not only the first.
 
 .. list-table::
    :header-rows: 1
@@ -258,20 +258,20 @@ parses.
      - Runs in which it fired
    * - ``occ_tile_evict``
      - eviction sent without a credit
-     - ``credit_available`` tied high (*)
-     - ``workload``, ``steered``, ``evict_reset``
+     - ``credit_available`` tied high
+     - every run except ``reset_sweep``
    * - ``occ_tile_evict``
      - credits, the returning credit and the output register hold more than 8
-     - credit count reset to 9 (*)
-     - ``workload``, ``steered``, ``evict_reset``
+     - credit count reset to 9
+     - every run
    * - ``occ_evict_xbar``
      - lane holds more than 8 entries and returning credits
      - tile credits set to 9
      - ``steered``, ``steered_ahead``, ``evict_reset``
    * - ``occ_evict_xbar``
      - lane entries and returning credits do not follow its arrivals and returns
-     - credit returned for granted pops only, not for end marks (*)
-     - ``workload``, ``steered``, ``evict_reset``
+     - credit returned for granted pops only, not for end marks
+     - every run
    * - ``occ_evict_fifo``
      - written over an occupied slot
      - tile credits set to 9
@@ -283,11 +283,11 @@ parses.
    * - ``occ_evict_fifo``
      - popped while empty
      - end marks popped without ``head_valid``
-     - seven of the nine runs (not ``workload``, ``reset_sweep``)
+     - every run except ``workload`` and ``reset_sweep``
    * - ``occ_evict_fifo``
      - entry count does not follow push and pop
-     - a push lost when the head register loads in the same cycle (*)
-     - ``workload``, ``steered``, ``evict_reset``
+     - a push lost when the head register loads in the same cycle
+     - every run
    * - ``occ_evict_xbar``
      - bank takes evictions of two lanes in one cycle
      - arbiter grants every request
@@ -298,8 +298,8 @@ parses.
      - every run
    * - ``occ_evict_xbar``
      - lane popped without a head or without a grant
-     - every head popped (*)
-     - ``workload``, ``steered``, ``evict_reset``
+     - every head popped
+     - every run except ``reset_sweep``
    * - ``occ_evict_xbar``
      - lane end mark granted to a bank
      - end marks request the bank of their cell field
@@ -318,12 +318,12 @@ parses.
      - every run
    * - ``occ_build_bank``
      - fill read data differ from the macro's word of the cycle after the read
-     - fill read register loaded in the read cycle (*)
-     - ``workload``, ``steered``, ``evict_reset``
+     - fill read register loaded in the read cycle
+     - every run
    * - ``occ_hole_fill``
      - word taken into the window without its read two cycles earlier
-     - neighbour words read in the second cycle of each row (*)
-     - ``workload``, ``steered``, ``evict_reset``
+     - neighbour words read in the second cycle of each row
+     - every run
 
 Three of these copies pass the bench's own checks and every other assertion: credits returned for granted pops
 only, ``end_marks_done`` from any lane, and the hole fill reading while it is not running. Without the
