@@ -309,7 +309,7 @@ if {$eco_new_cells} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {$master ne [lindex [dict get $instances_before [$inst getName]] 0]} {
-            puts $swaps "[$inst getName] $master"
+            puts $swaps [list [$inst getName] $master]
         }
     }
     close $swaps

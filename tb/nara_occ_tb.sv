@@ -1939,6 +1939,14 @@ module nara_occ_tb;
   // ---------------------------------------------------------------------------------------------------------------
   // Main sequence
 
+  // Hold the design's assertions off until the first reset has reached every register
+  // A netlist starts from random or all-ones registers, and a tile's reset arrives some edges after rst_n.
+  initial begin : assertion_enable
+    $assertoff;
+    repeat (32) @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     case_names[IDENTITY] = "identity";
     case_names[SHIFT_EAST] = "shift_east";
