@@ -12,6 +12,10 @@ set eco_hold_room 20
 # four setup swaps with open nets and 9,000 routing rule markers (run r07c).
 set eco_hold_buffers 0
 set eco_new_cells 0
+# Delay cells for the hold misses that swaps leave, placed and routed in the session that applies the swaps
+set eco_delay_cells 0
+set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_delay_margin 2
 source flow/common/corners.tcl
 source flow/$level/cts.tcl
 if {[file exists flow/$level/eco.tcl]} {
@@ -24,42 +28,7 @@ set_dont_use [concat $dont_use_cells $post_tree_dont_use]
 source flow/route_layers.tcl
 set start [clock seconds]
 
-# Extract the routed wires as finishing does, and read them at every corner
-define_process_corner -ext_model_index 0 X
-proc read_extracted {name} {
-    global build corners platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/$name.spef
-    foreach corner $corners {
-        read_spef -corner $corner $build/$name.spef
-    }
-}
-
-# Write the slack of each corner, the clock figures and the hold classes
-proc report_eco {name} {
-    global build corners
-    set channel [open $build/reports/$name.rpt w]
-    foreach corner $corners {
-        foreach {check side} {setup max hold min} {
-            puts $channel [format "%s_%s_wns_ps %.1f endpoints %d" $check $corner \
-                               [sta::worst_slack -corner $corner -$side] \
-                               [llength [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
-                                             -group_path_count 100000 -endpoint_path_count 1]]]
-        }
-    }
-    if {[info procs clock_report] ne ""} {
-        puts $channel [clock_report]
-    }
-    close $channel
-    foreach corner $corners {
-        report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
-            -fields {slew cap fanout} > $build/reports/$name.hold_$corner.rpt
-    }
-    report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded \
-        -fields {slew cap fanout} > $build/reports/$name.setup_SS.rpt
-    hold_classes FF $build/reports/$name.hold_classes_FF.tsv
-    puts "$name:\n[exec cat $build/reports/$name.rpt]"
-}
+source flow/common/eco_report.tcl
 
 read_extracted 5_2_eco_before
 report_eco 5_2_eco_before
@@ -83,6 +52,7 @@ if {$eco_new_cells} {
 }
 
 # Change the clock tree where the level asks for it
+file delete $build/5_2_eco.splits
 if {[info procs clock_eco] ne ""} {
     clock_eco
 } else {
@@ -220,6 +190,64 @@ if {$hold_before < $eco_hold_trigger} {
     puts [format "eco: hold slack %.1f ps, no repair" $hold_before]
 }
 
+# Sharpen slow edges by swapping each driver of a pin over its slew limit to SLVT, where hold allows
+# The router left a few long wires that global routing had estimated under the limit (run r10a: five pins, the
+# worst 0.364 ns against 0.32 ns on a 196 um net).
+proc sharpen_slow_edges {hold_room} {
+    global build
+    set drivers {}
+    report_check_types -max_slew -violators -no_line_splits > $build/reports/5_2_eco_slew.rpt
+    set channel [open $build/reports/5_2_eco_slew.rpt r]
+    set report [read $channel]
+    close $channel
+    foreach line [split $report "\n"] {
+        set pin_name [lindex $line 0]
+        if {[llength $line] < 4 || [string first / $pin_name] < 0 || [catch {get_pins $pin_name} pin]} {
+            continue
+        }
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] $driver
+        }
+    }
+    set swapped 0
+    dict for {name driver} $drivers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {![regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] _ASAP7_75t_SL other]} {
+            continue
+        }
+        if {[catch {get_property $driver slack_min} hold] || ![string is double -strict $hold] || $hold < $hold_room} {
+            puts "eco: slow edge after $name left, hold slack $hold"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $other]
+        incr swapped
+    }
+    puts "eco: [dict size $drivers] drivers of slow edges, $swapped swapped to SLVT"
+}
+sharpen_slow_edges $eco_hold_room
+
+# List the hold misses left for delay cells, each ahead of its endpoint, where setup allows
+# The swaps cannot mend a register driving a scan input directly; the apply session places and routes the cells.
+set delay_pins {}
+if {$eco_delay_cells} {
+    foreach corner $corners {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $eco_delay_margin \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_property $path_end endpoint]
+            if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {[string is double -strict $setup] && $setup < $eco_setup_room} {
+                puts "eco: hold at [get_full_name $pin] left, setup slack $setup"
+                continue
+            }
+            dict set delay_pins [get_full_name $pin] $eco_delay_cell
+        }
+    }
+    puts "eco: [dict size $delay_pins] hold endpoints for delay cells"
+}
+
 # List the instances that the change made, moved or gave another outline
 # A cell swapped to another threshold voltage keeps its outline and pins, and stays where it is.
 set changed {}
@@ -313,11 +341,21 @@ if {$eco_new_cells} {
         }
     }
     close $swaps
+    set delays [open $build/5_2_eco.delays w]
+    dict for {pin cell} $delay_pins {
+        puts $delays [list $pin $cell]
+    }
+    close $delays
     exec openroad -no_init -exit flow/eco_apply.tcl > $build/logs/eco_apply.log 2>@1
     puts [exec tail -n 1 $build/logs/eco_apply.log]
 }
 
-# Time the changed database on its own extracted wires
-read_extracted 5_2_eco
-report_eco 5_2_eco
+# Time the changed database on its own extracted wires, in a session of its own where delay cells were added
+if {[dict size $delay_pins] || ([file exists $build/5_2_eco.splits] && [file size $build/5_2_eco.splits])} {
+    exec openroad -no_init -exit flow/eco_report.tcl > $build/logs/eco_report.log 2>@1
+    puts "5_2_eco:\n[exec cat $build/reports/5_2_eco.rpt]"
+} else {
+    read_extracted 5_2_eco
+    report_eco 5_2_eco
+}
 puts "eco: done in [expr {[clock seconds] - $start}] s"

@@ -1,8 +1,9 @@
-# Threshold voltage swaps on the routed database
+# Threshold voltage swaps and delay cells on the routed database
 
 source flow/common/open.tcl
 read_db $build/5_route.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Swap each listed instance to its new master
 set swaps [open $build/5_2_eco.swaps r]
@@ -19,5 +20,92 @@ while {[gets $swaps line] >= 0} {
 }
 close $swaps
 
+# Put each listed delay cell ahead of its endpoint, beside it, split each listed clock net with a copy of its
+# driver, and route the nets that changed
+# Only the new cells move and only their nets are routed again; the swaps above come before the incremental
+# global route, so that it keeps the swapped cells' wires.
+set delays {}
+if {[file exists $build/5_2_eco.delays]} {
+    set channel [open $build/5_2_eco.delays r]
+    while {[gets $channel line] >= 0} {
+        lappend delays $line
+    }
+    close $channel
+}
+set splits {}
+if {[file exists $build/5_2_eco.splits]} {
+    set channel [open $build/5_2_eco.splits r]
+    while {[gets $channel line] >= 0} {
+        lappend splits $line
+    }
+    close $channel
+}
+if {[llength $delays] || [llength $splits]} {
+    source flow/$level/cts.tcl
+    source flow/route_layers.tcl
+    set status {}
+    foreach inst [$block getInsts] {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+    }
+    global_route -start_incremental
+    set changed_nets {}
+    set index 0
+    foreach entry $delays {
+        lassign $entry pin_name cell
+        set pin [get_pins $pin_name]
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend changed_nets [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_delay_$index -net_name eco_delay_${index}_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        lappend changed_nets [$iterm getNet]
+        incr index
+    }
+    foreach entry $splits {
+        lassign $entry name x y pins
+        set driver [$block findInst $name]
+        set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+        set net [odb::dbNet_create $block ${name}_split_out]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        foreach pin $pins {
+            lassign $pin inst_name term_name
+            set iterm [[$block findInst $inst_name] findITerm $term_name]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend changed_nets [[$driver findITerm A] getNet] [[$driver findITerm Y] getNet] $net
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $status [$inst getName]]
+        }
+    }
+    check_placement -verbose
+    global_connect
+
+    # Remove the changed nets' wires, so that the router draws them afresh
+    foreach net [lsort -unique $changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco_apply: [llength [lsort -unique $changed_nets]] nets to route again"
+    global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    puts "eco_apply: [llength $delays] delay cells and [llength $splits] clock driver copies placed and routed"
+}
+
 write_db $build/5_2_eco.odb
-puts "eco_apply: $count instances swapped, wrote $build/5_2_eco.odb"
+puts "eco_apply: $count instances swapped, [llength $delays] delay cells, [llength $splits] clock nets split,\
+      wrote $build/5_2_eco.odb"

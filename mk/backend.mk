@@ -19,7 +19,7 @@ BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/l
 
 # Clock and hold change on the routed database, with the changed nets routed again
 %-eco: %-route FORCE
-	$(RUN) $* eco build/$*/5_2_eco.odb build/$*/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(wildcard flow/$*/eco.tcl) \
+	$(RUN) $* eco build/$*/5_2_eco.odb build/$*/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_report.tcl flow/common/eco_report.tcl $(wildcard flow/$*/eco.tcl) \
 	    flow/$*/cts.tcl flow/route_layers.tcl scripts/flow/hold_classes.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/eco.tcl
 

@@ -10,16 +10,21 @@ set check_early_offset_ps -18.8
 set tile_early_offset_ps 175.0
 set tile_late_offset_ps 236.4
 set latest_target_ps 572.0
+set early_target_ps 500.0
 set tile_pin_floor_ps 318.0
 set clock_slew_target_ps 55.0
 
 # Change cells only by threshold voltage, so that no net is routed again
 # An incremental detailed route of 1,720 hold buffers and 6 split clock nets (3,299 nets) re-routed the whole
 # top and stood at 860,000 violations 60% through its first pass after 14 minutes on 4 threads (run r08a).
-# Hold is mended by RVT swaps, and the slow clock edges at TT stay.
+# Hold is mended by RVT swaps. A miss that swaps leave, such as a register driving a scan input directly (run
+# r10a: seven endpoints, -3.8 ps at FF), gets a delay cell, which the apply session places and routes alone.
+# With the six clock nets that have slow edges at TT split as well, hold at SS fell to -12.5 ps in the hole fill
+# (run r10b), since no hold repair follows a split, so the splits are off.
 set split_clock_nets 0
 set eco_hold_buffers 0
 set eco_new_cells 0
+set eco_delay_cells 1
 set eco_hold_margin 8
 set eco_hold_trigger $eco_hold_margin
 
@@ -146,6 +151,56 @@ proc speed_late_branches {rounds} {
     puts "eco: $swapped clock cells swapped to SLVT"
 }
 
+# Delay the earliest branches by swapping their clock cells to RVT, nearest the trunk first
+# A cell is swapped only while every register below it stays 8 ps under the latest target. In run r10a one
+# tap's tree (clktap_top6, behind three balancing buffers) clocked 116 registers at 482 to 490 ps, 20 ps ahead
+# of the rest, which set the skew through both levels.
+proc delay_early_branches {rounds} {
+    global block latest_target_ps early_target_ps
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set latencies [register_latencies]
+        set above {}
+        set paths {}
+        dict for {pin time} $latencies {
+            set path [clock_path [sta::sta_to_db_pin $pin]]
+            dict set paths $pin $path
+            foreach inst $path {
+                set key [$inst getName]
+                if {![dict exists $above $key] || $time > [dict get $above $key]} {
+                    dict set above $key $time
+                }
+            }
+        }
+        set chosen {}
+        dict for {pin time} $latencies {
+            if {$time >= $early_target_ps} {
+                continue
+            }
+            foreach inst [lreverse [dict get $paths $pin]] {
+                if {[dict exists $chosen [$inst getName]]} {
+                    break
+                }
+                if {[vt_master $inst R] eq "" || [dict get $above [$inst getName]] + 8.0 > $latest_target_ps} {
+                    continue
+                }
+                dict set chosen [$inst getName] $inst
+                break
+            }
+        }
+        dict for {name inst} $chosen {
+            $inst swapMaster [vt_master $inst R]
+            incr swapped
+        }
+        puts [format "eco: early branches, round %d: %d clock cells to RVT, earliest register %.1f ps" $round \
+                  [dict size $chosen] [tcl::mathfunc::min {*}[dict values $latencies]]]
+        if {![dict size $chosen]} {
+            break
+        }
+    }
+    puts "eco: $swapped clock cells swapped to RVT for the earliest branches"
+}
+
 # Delay each early tile by swapping the cells that feed only its clock pin to RVT, nearest the tile first
 proc delay_early_tiles {} {
     global block tile_pin_floor_ps
@@ -185,10 +240,11 @@ proc delay_early_tiles {} {
     puts "eco: $swapped clock cells swapped to RVT ahead of early tiles"
 }
 
-# Split the loads of each clock driver whose sinks see a slow edge at TT, with a copy of the driver
-# The copy takes the loads on the far side of the longer spread and sits at their centre.
-proc split_slow_clock_nets {} {
-    global block clock_slew_target_ps dbu
+# Plan a split of each clock driver whose sinks see a slow edge at TT, for the apply session to make
+# The copy of the driver takes the loads on the far side of the longer spread and sits at their centre. Run
+# r10a's leaves of up to 45 x 57 um from a BUFx16f gave 43 register pins up to 132.8 ps at TT.
+proc plan_clock_splits {file} {
+    global block clock_slew_target_ps
     set scene [sta::find_scene TT]
     set drivers {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -203,6 +259,7 @@ proc split_slow_clock_nets {} {
             }
         }
     }
+    set channel [open $file w]
     set split 0
     dict for {name driver} $drivers {
         set net [[$driver findITerm Y] getNet]
@@ -213,7 +270,8 @@ proc split_slow_clock_nets {} {
                 lappend loads [list $x $y $iterm]
             }
         }
-        if {[llength $loads] < 4} {
+        if {[llength $loads] < 2} {
+            puts "eco: slow clock net of $name has one load, left"
             continue
         }
         set xs [lmap load $loads {lindex $load 0}]
@@ -231,21 +289,15 @@ proc split_slow_clock_nets {} {
         set far [expr {abs($first_mid - $driver_at) > abs($second_mid - $driver_at) ? $first : $second}]
         set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far])}]
         set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far])}]
-        set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
-        set copy_net [odb::dbNet_create $block ${name}_split_out]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect [[$driver findITerm A] getNet]
-        [$copy findITerm Y] connect $copy_net
-        foreach load $far {
+        set pins [lmap load $far {
             set iterm [lindex $load 2]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]
+        puts $channel [list $name $x $y $pins]
         incr split
     }
-    puts "eco: split $split clock nets with a slow edge at TT"
+    close $channel
+    puts "eco: $split slow clock nets planned for a split"
 }
 
 # Change the top's clock tree
@@ -254,10 +306,12 @@ proc clock_eco {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     puts "eco: clock before the change\n[clock_report]"
     global split_clock_nets
+    global build
     if {$split_clock_nets} {
-        split_slow_clock_nets
+        plan_clock_splits $build/5_2_eco.splits
     }
     speed_late_branches 8
+    delay_early_branches 8
     delay_early_tiles
     puts "eco: clock after the change\n[clock_report]"
 }
