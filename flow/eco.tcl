@@ -15,6 +15,7 @@ set eco_new_cells 0
 # Delay cells for the hold misses that swaps leave, placed and routed in the session that applies the swaps
 set eco_delay_cells 0
 set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_repeater_cell BUFx4_ASAP7_75t_L
 set eco_delay_margin 2
 source flow/common/corners.tcl
 source flow/$level/cts.tcl
@@ -226,24 +227,78 @@ proc sharpen_slow_edges {hold_room} {
 }
 sharpen_slow_edges $eco_hold_room
 
+# List a repeater for each net whose loads are still over the slew limit, halfway between driver and loads
+# After its SLVT swap, run r10c's worst net (196 um from a BUFx3) still read 0.353 ns.
+proc plan_repeaters {cell} {
+    global build
+    report_check_types -max_slew -violators -no_line_splits > $build/reports/5_2_eco_slew_left.rpt
+    set channel [open $build/reports/5_2_eco_slew_left.rpt r]
+    set report [read $channel]
+    close $channel
+    set nets {}
+    foreach line [split $report "\n"] {
+        set pin_name [lindex $line 0]
+        if {[llength $line] < 4 || [string first / $pin_name] < 0 || [catch {get_pins $pin_name} pin]
+            || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set repeaters {}
+    foreach net_name [dict keys $nets] {
+        set loads {}
+        set driver_xy {}
+        set load_x 0.0
+        set load_y 0.0
+        foreach pin [get_pins -of_objects [get_nets $net_name]] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            if {[get_property $pin direction] eq "output"} {
+                set driver_xy [list $x $y]
+            } else {
+                lappend loads [get_full_name $pin]
+                set load_x [expr {$load_x + $x}]
+                set load_y [expr {$load_y + $y}]
+            }
+        }
+        if {$driver_xy eq "" || ![llength $loads]} {
+            continue
+        }
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set x [expr {([lindex $driver_xy 0] + $load_x / [llength $loads]) / 2.0 / $dbu}]
+        set y [expr {([lindex $driver_xy 1] + $load_y / [llength $loads]) / 2.0 / $dbu}]
+        lappend repeaters [list $loads $cell $x $y]
+    }
+    puts "eco: [llength $repeaters] repeaters for nets still over the slew limit"
+    return $repeaters
+}
+set repeaters {}
+if {$eco_delay_cells} {
+    set repeaters [plan_repeaters $eco_repeater_cell]
+}
+
 # List the hold misses left for delay cells, each ahead of its endpoint, where setup allows
 # The swaps cannot mend a register driving a scan input directly; the apply session places and routes the cells.
 set delay_pins {}
 if {$eco_delay_cells} {
+    # Read the path ends first and the setup slacks after, since a slack query can free the path ends
+    set endpoints {}
     foreach corner $corners {
         foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $eco_delay_margin \
                               -group_path_count 1000 -endpoint_path_count 1] {
-            set pin [get_property $path_end endpoint]
-            if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} {
-                continue
-            }
-            set setup [get_property $pin slack_max]
-            if {[string is double -strict $setup] && $setup < $eco_setup_room} {
-                puts "eco: hold at [get_full_name $pin] left, setup slack $setup"
-                continue
-            }
-            dict set delay_pins [get_full_name $pin] $eco_delay_cell
+            dict set endpoints [get_full_name [get_property $path_end endpoint]] 1
         }
+    }
+    foreach name [dict keys $endpoints] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input" || [string first / $name] < 0} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup < $eco_setup_room} {
+            puts "eco: hold at $name left, setup slack $setup"
+            continue
+        }
+        dict set delay_pins $name $eco_delay_cell
     }
     puts "eco: [dict size $delay_pins] hold endpoints for delay cells"
 }
@@ -343,7 +398,10 @@ if {$eco_new_cells} {
     close $swaps
     set delays [open $build/5_2_eco.delays w]
     dict for {pin cell} $delay_pins {
-        puts $delays [list $pin $cell]
+        puts $delays [list [list $pin] $cell]
+    }
+    foreach repeater $repeaters {
+        puts $delays $repeater
     }
     close $delays
     exec openroad -no_init -exit flow/eco_apply.tcl > $build/logs/eco_apply.log 2>@1
@@ -351,7 +409,8 @@ if {$eco_new_cells} {
 }
 
 # Time the changed database on its own extracted wires, in a session of its own where delay cells were added
-if {[dict size $delay_pins] || ([file exists $build/5_2_eco.splits] && [file size $build/5_2_eco.splits])} {
+if {[dict size $delay_pins] || [llength $repeaters]
+    || ([file exists $build/5_2_eco.splits] && [file size $build/5_2_eco.splits])} {
     exec openroad -no_init -exit flow/eco_report.tcl > $build/logs/eco_report.log 2>@1
     puts "5_2_eco:\n[exec cat $build/reports/5_2_eco.rpt]"
 } else {

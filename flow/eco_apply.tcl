@@ -20,8 +20,8 @@ while {[gets $swaps line] >= 0} {
 }
 close $swaps
 
-# Put each listed delay cell ahead of its endpoint, beside it, split each listed clock net with a copy of its
-# driver, and route the nets that changed
+# Put each listed delay cell ahead of its endpoint, beside it, and each repeater at its place, split each
+# listed clock net with a copy of its driver, and route the nets that changed
 # Only the new cells move and only their nets are routed again; the swaps above come before the incremental
 # global route, so that it keeps the swapped cells' wires.
 set delays {}
@@ -51,13 +51,17 @@ if {[llength $delays] || [llength $splits]} {
     set changed_nets {}
     set index 0
     foreach entry $delays {
-        lassign $entry pin_name cell
-        set pin [get_pins $pin_name]
-        set iterm [sta::sta_to_db_pin $pin]
+        lassign $entry pin_names cell x y
+        set pins [get_pins $pin_names]
+        set iterm [sta::sta_to_db_pin [lindex $pins 0]]
         lappend changed_nets [$iterm getNet]
-        lassign [$iterm getAvgXY] found x y
-        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_delay_$index -net_name eco_delay_${index}_net \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {$x eq ""} {
+            lassign [$iterm getAvgXY] found x y
+            set x [expr {double($x) / $dbu}]
+            set y [expr {double($y) / $dbu}]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name eco_delay_$index -net_name eco_delay_${index}_net \
+            -location [list $x $y]
         lappend changed_nets [$iterm getNet]
         incr index
     }

@@ -3,15 +3,16 @@
 # Targets at SS in ps, on the mean clock latency that the flow measures
 # The clock tree check times the tile netlists flat, without derates, and reads each register's late arrival
 # for the latest and its early one for the earliest. Against this mean, run r06d read the latest top register
-# 5.4 ps later and the earliest 18.8 ps earlier, and a tile's registers 175.0 to 236.4 ps after its clock pin.
+# 5.4 ps later and the earliest 18.8 ps earlier. Tile r07e's registers see 148.4 to 219.6 ps after its clock
+# pin (run r10c), so a tile pin under 337 ps sets the earliest register of both levels.
 # Those offsets turn the mean into an estimate of the check's figures, which the check itself confirms.
 set check_late_offset_ps 5.4
 set check_early_offset_ps -18.8
-set tile_early_offset_ps 175.0
-set tile_late_offset_ps 236.4
+set tile_early_offset_ps 148.4
+set tile_late_offset_ps 219.6
 set latest_target_ps 572.0
 set early_target_ps 500.0
-set tile_pin_floor_ps 318.0
+set tile_pin_floor_ps 337.0
 set clock_slew_target_ps 55.0
 
 # Change cells only by threshold voltage, so that no net is routed again
