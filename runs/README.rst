@@ -295,6 +295,72 @@ the run reaches the stage that measures them.
      - 30,615
      - -
      - r09
+   * - r10a
+     - occ_tile
+     - whole sign-off run, SIGNOFF PASS (rebuilt from an empty folder, as r07e)
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - -
+     - r10
+   * - r10a
+     - nara_occ
+     - whole sign-off run after the first ECO
+     - +0.3
+     - 0
+     - -3.8
+     - 0
+     - 0
+     - 30,595
+     - 6,052
+     - r10
+   * - r10b
+     - nara_occ
+     - ECO with clock net splits, not kept
+     - +0.3
+     - 0
+     - -12.5 (SS)
+     - 0
+     - -
+     - 30,595
+     - -
+     - r10
+   * - r10c
+     - nara_occ
+     - whole sign-off run after the ECO with delay cells
+     - +0.3
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 30,595
+     - 6,054
+     - r10
+   * - r10d
+     - nara_occ
+     - global route with a denser grid over the tiles, stopped
+     - -56.7
+     - -4,755
+     - -9.1
+     - 0
+     - -
+     - 30,595
+     - -
+     - r10
+   * - r10e
+     - nara_occ
+     - whole sign-off run after the ECO with repeaters
+     - +0.3
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r10
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

@@ -6,57 +6,54 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r06_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
+<img src="runs/img/r10_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: not signed off.** The lane tile `occ_tile` was rebuilt with hold budgets at its outputs, movable lane
-registers and a swap-only ECO after routing, and passes its whole sign-off run (SIGNOFF PASS, run r07e, commit
-`7f32351`). The top `nara_occ` was last routed in run r06d (`SIGNOFF FAIL`, commit `1f7af23`), before the RTL
-changes that followed that run. With those changes and the new power grid it has been placed and clocked
-(run r09), but its global routing does not converge: M6 over the cull banks stays congested, where the hole
-fill's wiring crosses the band. The top's routed figures below are therefore still those of run r06d, and each miss
-is in `signoff/pending`.
+**Status: not signed off.** Figures are from commit `6299c0f` (runs r10a to r10e), built from an empty build
+folder. The lane tile `occ_tile` passes its whole sign-off run (SIGNOFF PASS, run r10a, the same layout as
+run r07e). The top `nara_occ` with the RTL changes after run r06d is routed, and after its ECO it meets setup and
+hold at every corner and the slew limits (run r10e). Its whole sign-off run still fails on clock slew at TT and
+on the static drop at the tiles, and the clock tree check through both levels fails on skew. Each miss is in
+`signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r07e |
-| Core clock at SS, top | the same | routed, sign-off: setup -215.3 ps (82 endpoints), hold at FF -24.4 ps (350 endpoints) | r06d |
-| Core clock, flat through both levels | the same | func: setup at SS -215.3 ps, hold at FF -28.1 ps (589 endpoints); shift setup +4,473 ps; both levels routed and extracted | r06d |
+| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r10a |
+| Core clock at SS, top | the same | setup +0.3 ps, hold at FF +2.2 ps, at SS +14.2 ps, at TT +11.9 ps, extracted | r10e |
+| Core clock, flat through both levels | the same | func: setup at SS +0.3 ps, hold at FF -2.9 ps (5 cull port inputs); shift setup +4,426 ps | r10c |
 | Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | bench `+test=workload` |
 | Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
-| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r07e |
-| Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,615 after synthesis with the RTL changes after r06d (about 28,150 logic cells), tiles excluded | synthesis only |
-| Clock insertion delay | at most 595 ps from the corner pin | 593.3 ps, both levels routed and extracted | r06d |
-| Clock skew | at most 100 ps | 107.2 ps over 33,940 flops of both levels, missed (the clock ECO's 85.8 ps of run r08c rests on a database that lost routes) | r06d |
-| SLVT share | at most 28% of cells per level | tile 0.28%, top 0.29% | r05a, r06d |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 8.39% VDD, 7.69% VSS routed (r06d), 1.29% and 2.41% with the new grid on r06d's routes (estimate, SRAM power estimated) | r07e, r06d, r09 |
-| Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r07e |
-| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.1% / 98.5%; no surviving mutant | CI, commit `49b14f5` |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` FAIL (7 checks pass) | r07e, r06d |
+| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r10a |
+| Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,595 after synthesis, 41,527 in the routed top, tiles excluded | r10e |
+| Clock insertion delay | at most 595 ps from the corner pin | 574.6 ps, both levels routed and extracted | r10c |
+| Clock skew | at most 100 ps | 108.0 ps over 34,624 flops of both levels, missed (earliest in tile u_lane0) | r10c |
+| Clock slew | at most 60 ps at TT | 132.8 ps at 43 of 7,521 top clock pins, missed | r10e |
+| SLVT share | at most 28% of cells per level | tile 0.28%, top 0.49% | r05a, r10e |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 3.76% VDD, 4.29% VSS at the tiles, missed (1.89% and 2.32% with a denser grid over the tiles on the same routes, an estimate) | r07e, r10e, r10 |
+| Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r10a, r07e |
+| Scan shift | every chain flushes | top: 20 chains, 64 pattern bits each, in place | r10e |
+| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r10e |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` FAIL on clocks and ir | r10a, r10e |
 
 ## What is closed and what is open
 
 Closed: the specification and the reference model, the RTL of both levels (frozen, with the changes after run
 r06d named in their commits), the bench (nine runs, which check the RTL's assertions on the crossbar's credits and
-FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds), coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of
-both levels to GDS with an ECO stage after routing, and the tile with a whole sign-off run that passes (run
-r07e). The tile's lane registers move within their two-row limit, and the register check fails when the bound
-is taken away. The hand-off views build with `make handoff` and are checked by
-`make check-handoff` (see doc/integration.rst).
+FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds),
+coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels to
+GDS with an ECO stage after routing, the tile with a whole sign-off run that passes, and the top's routing, setup,
+hold, data slew, crossings, DRC and LVS (run r10e). The tile's lane registers move within their two-row limit, and
+the register check fails when the bound is taken away. The hand-off views build with `make handoff` and are
+checked by `make check-handoff` (see doc/integration.rst).
 
 Open, each with its figure in `signoff/pending`:
-- the top's routing with the RTL changes and the new grid: global routing does not converge over the cull banks
-  (run r09);
-- the top's setup and hold at sign-off (r06d: setup -215.3 ps, hold at FF -24.4 ps), which the RTL changes
-  address but no routed top has measured;
-- the clock tree check through both levels (r06d: skew 107.2 ps). The clock ECO of run r08c read 577.9 ps and
-  85.8 ps, but its database had lost about half of its routes when it was written (found in run r07), so those
-  figures do not stand;
-- the top's static IR drop (8.39% routed in r06d; 1.29% and 2.41% with the new grid on r06d's routes);
-- clock slew at TT on 38 top clock pins, and slew on seven data pins (r06d);
-- flat hold at the tile-to-top boundary (-28.1 ps in r06d), for which the tile now holds its outputs 80 ps
-  (doc/plan.rst, section Tile hold budgets), not yet measured under a routed top;
-- the top's whole sign-off run with the crossings and levels checks, the hand-off check's timing comparison, and
-  `make signoff` from a clean checkout, which has not been run.
+- clock slew at TT on 43 top clock pins (132.8 ps), from leaf nets that spread over up to 45 x 57 um;
+- the top's static drop at the tiles (3.76% and 4.29%). A denser M6 and M7 grid over the tiles reads 1.89% and
+  2.32% on the same routes, but cost 32 ps of setup at global routing (run r10d);
+- the clock tree check through both levels (skew 108.0 ps, the earliest registers in the tiles);
+- flat hold at FF on five cull port inputs (-2.9 ps), whose budgets flat timing counts from the mean clock of both
+  levels;
+- the hand-off views and their check on the new top (last built on run r06d), and `make signoff` in one run from
+  a clean checkout, which has not been run; no release has been made.
 
 The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
 workload 8,231 cycles.
