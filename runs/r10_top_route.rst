@@ -159,8 +159,12 @@ clock tree check), so that the tile pins are raised towards 337 ps by RVT swaps 
     OPEN  ir           fail drop/VDD: 3.7566 % (at most 2.6), 26.3 mV at u_lane6
                        fail drop/VSS: 4.294 % (at most 2.6), 30.1 mV at u_lane0
 
-The project's checks on r10e: SLVT share 0.49% (VT PASS), scan shift of all 20 chains (SCAN PASS), and on the
-tile the register check (2.00 rows, PASS).
+The project's checks on r10e: SLVT share 0.49% (VT PASS), scan shift of all 20 chains (SCAN PASS), on the
+tile the register check (2.00 rows, PASS), and flat timing of both levels (FLAT_TIMING PASS: func setup +0.3 ps
+and hold +0.5 ps at FF, shift setup +4,414 ps and hold +0.5 ps). On r10c flat hold had missed by 2.9 ps at five
+cull port inputs, whose budgets flat timing counts from the mean clock of both levels' registers; r10e's later
+tile clocks moved that mean. The clock tree check reads 574.6 ps of insertion (limit 595) and 107.2 ps of skew
+(limit 100, FAIL), the earliest register in u_lane6 at 467.4 ps.
 
 Run r10c's whole sign-off run is not used for its power, drop or levels figures: the tile's own run was started
 beside it and emptied the tile's report folder, so the top's run read the tiles' power as zero.

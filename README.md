@@ -19,19 +19,19 @@ on the static drop at the tiles, and the clock tree check through both levels fa
 |---|---|---|---|
 | Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r10a |
 | Core clock at SS, top | the same | setup +0.3 ps, hold at FF +2.2 ps, at SS +14.2 ps, at TT +11.9 ps, extracted | r10e |
-| Core clock, flat through both levels | the same | func: setup at SS +0.3 ps, hold at FF -2.9 ps (5 cull port inputs); shift setup +4,426 ps | r10c |
+| Core clock, flat through both levels | the same | func: setup at SS +0.3 ps, hold at FF +0.5 ps; shift: setup +4,414 ps, hold at FF +0.5 ps (FLAT_TIMING PASS) | r10e |
 | Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | bench `+test=workload` |
 | Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
 | Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r10a |
 | Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,595 after synthesis, 41,527 in the routed top, tiles excluded | r10e |
-| Clock insertion delay | at most 595 ps from the corner pin | 574.6 ps, both levels routed and extracted | r10c |
-| Clock skew | at most 100 ps | 108.0 ps over 34,624 flops of both levels, missed (earliest in tile u_lane0) | r10c |
+| Clock insertion delay | at most 595 ps from the corner pin | 574.6 ps, both levels routed and extracted | r10e |
+| Clock skew | at most 100 ps | 107.2 ps over 34,624 flops of both levels, missed (earliest in tile u_lane6) | r10e |
 | Clock slew | at most 60 ps at TT | 132.8 ps at 43 of 7,521 top clock pins, missed | r10e |
 | SLVT share | at most 28% of cells per level | tile 0.28%, top 0.49% | r05a, r10e |
 | Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 3.76% VDD, 4.29% VSS at the tiles, missed (1.89% and 2.32% with a denser grid over the tiles on the same routes, an estimate) | r07e, r10e, r10 |
 | Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r10a, r07e |
 | Scan shift | every chain flushes | top: 20 chains, 64 pattern bits each, in place | r10e |
-| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r10e |
+| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r10a, r10e |
 | Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` FAIL on clocks and ir | r10a, r10e |
 
 ## What is closed and what is open
@@ -41,7 +41,7 @@ r06d named in their commits), the bench (nine runs, which check the RTL's assert
 FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds),
 coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels to
 GDS with an ECO stage after routing, the tile with a whole sign-off run that passes, and the top's routing, setup,
-hold, data slew, crossings, DRC and LVS (run r10e). The tile's lane registers move within their two-row limit, and
+hold, data slew, crossings, levels, DRC and LVS, and flat timing through both levels (run r10e). The tile's lane registers move within their two-row limit, and
 the register check fails when the bound is taken away. The hand-off views build with `make handoff` and are
 checked by `make check-handoff` (see doc/integration.rst).
 
@@ -49,9 +49,7 @@ Open, each with its figure in `signoff/pending`:
 - clock slew at TT on 43 top clock pins (132.8 ps), from leaf nets that spread over up to 45 x 57 um;
 - the top's static drop at the tiles (3.76% and 4.29%). A denser M6 and M7 grid over the tiles reads 1.89% and
   2.32% on the same routes, but cost 32 ps of setup at global routing (run r10d);
-- the clock tree check through both levels (skew 108.0 ps, the earliest registers in the tiles);
-- flat hold at FF on five cull port inputs (-2.9 ps), whose budgets flat timing counts from the mean clock of both
-  levels;
+- the clock tree check through both levels (skew 107.2 ps, the earliest registers in tile u_lane6);
 - the hand-off views and their check on the new top (last built on run r06d), and `make signoff` in one run from
   a clean checkout, which has not been run; no release has been made.
 
