@@ -329,6 +329,12 @@ against 3 with the core grid, and 5% more wire, so the band's M6 must keep its c
 The drops rest on the SRAMs' estimated power and on r06d's signal routes, which cross the new straps. They are
 estimates until a routed run with this grid is measured.
 
+Routed with this grid (run r10e), the band reads 1.72% on VDD and 2.32% on VSS, but each tile reads 3.8% and
+4.3%. The analysis draws a tile's 15 mA through the middle row of its M5 supply pins, whose 0.12 um straps have
+about 4 ohm per um, and the nearest M6 strap of the core grid lies 4.5 um away. M6 and M7 at 5.4 um over the tiles
+bring the tiles to 1.89% and 2.32% on the same routes, but the crossbar's wires over the tiles then lose 32 ps of
+setup at global routing (run r10d), so the tiles' share of the grid is still open.
+
 RTL freeze
 ----------
 

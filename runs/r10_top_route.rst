@@ -175,6 +175,10 @@ beside it and emptied the tile's report folder, so the top's run read the tiles'
 Not done
 --------
 
+The hand-off views were rebuilt on r10e (``make handoff``). Their check passes the outline, pins, obstructions and
+GDS labels, and fails the timing comparison as on r06d: outputs' hold up to 50.9 ps optimistic at FF and scan
+ports up to 349 ps apart, since each output has one arc for setup and hold.
+
 The clock slew at TT is not mended. The leaves of tap ``clktap_top8`` drive 16 to 21 lane feed registers over
-up to 45 x 57 um from a BUFx16f, and the clock tree stage's 20 um clusters did not reach them. The hand-off views
-were not rebuilt on r10e, and ``make signoff`` has not been run in one piece from a clean checkout.
+up to 45 x 57 um from a BUFx16f, and the clock tree stage's 20 um clusters did not reach them. ``make signoff``
+has not been run in one piece from a clean checkout.

@@ -50,8 +50,9 @@ Open, each with its figure in `signoff/pending`:
 - the top's static drop at the tiles (3.76% and 4.29%). A denser M6 and M7 grid over the tiles reads 1.89% and
   2.32% on the same routes, but cost 32 ps of setup at global routing (run r10d);
 - the clock tree check through both levels (skew 107.2 ps, the earliest registers in tile u_lane6);
-- the hand-off views and their check on the new top (last built on run r06d), and `make signoff` in one run from
-  a clean checkout, which has not been run; no release has been made.
+- the hand-off check's timing comparison on r10e's views (outputs' hold up to 50.9 ps optimistic at FF, scan
+  ports more, since each output has one arc); doc/integration.rst still gives run r06d's figures;
+- `make signoff` in one run from a clean checkout, which has not been run; no release has been made.
 
 The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
 workload 8,231 cycles.
