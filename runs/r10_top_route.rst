@@ -1,7 +1,7 @@
 r10: the top routed with the RTL changes and the new grid
 ===========================================================
 
-Both levels were built from an empty build folder (the machine had been replaced), the tile from the files of
+Both levels were built from an empty build folder, the tile from the files of
 commit ``8c018e0`` and the top from ``e1207e7`` onwards. The tile came out as in run r07e, byte for byte at
 each stage, and passes its whole sign-off run again (setup +8.7 ps, hold +13.3 ps).
 
@@ -35,8 +35,9 @@ time starting its overflow rounds again (``GRT-0273``). The tree is now built wi
      - not reached
      - 0 violations, 36 minutes on 10 threads
 
-A placement-estimate probe on tile r07a's placed views (the same tree settings as r09) still left 136 M6
-overflow after 30 rounds over the cull banks' pin gaps, where the cull port's read data leave the banks. With
+A global-route probe on a top built on the placed tile's views (``TILE_VIEW_STAGE=abstract``, the tree settings
+of r09) still left 136 M6 overflow after 30 rounds over the cull banks' pin gaps, where the cull port's read
+data leave the banks. With
 the new tree settings and the cull banks also flipped north to south, the same probe converged in 20 rounds. The
 flip was not kept, since the tree settings alone converge.
 

@@ -9,8 +9,8 @@ hardened lane tiles `occ_tile`.
 <img src="runs/img/r10_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
 **Status: not signed off.** Figures are from commit `6299c0f` (runs r10a to r10e), built from an empty build
-folder. The lane tile `occ_tile` passes its whole sign-off run (SIGNOFF PASS, run r10a, the same layout as
-run r07e). The top `nara_occ` with the RTL changes after run r06d is routed, and after its ECO it meets setup and
+folder, unless the table names an older run. The lane tile `occ_tile` passes its whole sign-off run (SIGNOFF PASS,
+run r10a, whose layout is byte for byte that of run r07e). The top `nara_occ` with the RTL changes after run r06d is routed, and after its ECO it meets setup and
 hold at every corner and the slew limits (run r10e). Its whole sign-off run still fails on clock slew at TT and
 on the static drop at the tiles, and the clock tree check through both levels fails on skew. Each miss is in
 `signoff/pending`.
@@ -41,8 +41,8 @@ r06d named in their commits), the bench (nine runs, which check the RTL's assert
 FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds),
 coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels to
 GDS with an ECO stage after routing, the tile with a whole sign-off run that passes, and the top's routing, setup,
-hold, data slew, crossings, levels, DRC and LVS, and flat timing through both levels (run r10e). The tile's lane registers move within their two-row limit, and
-the register check fails when the bound is taken away. The hand-off views build with `make handoff` and are
+hold, data slew, crossings, levels, DRC and LVS, and flat timing through both levels (run r10e). The tile's lane
+registers move within their two-row limit, and the register check fails when the bound is taken away. The hand-off views build with `make handoff` and are
 checked by `make check-handoff` (see doc/integration.rst).
 
 Open, each with its figure in `signoff/pending`:
