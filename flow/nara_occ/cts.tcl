@@ -449,7 +449,111 @@ proc build_clock_tree {} {
         -sink_clustering_max_diameter 20 \
         -apply_ndr none \
         -repair_clock_nets
+    split_wide_clock_nets
+}
 
+# Split every clock net that drives registers or clock gates and whose loads spread wider than split_hpwl_um: its
+# loads are grouped by Lloyd's rounds into the fewest groups that each span at most split_group_um, the driver
+# moves to the first group's centre, and a copy of the driver, on the same input net, drives each other group
+# from its centre. The split adds no buffer level, so the branch keeps its delay. Global routing gives the clock
+# layers only to nets that drive clock buffers; a net that drives registers takes the signal layers. Routed on
+# M2 to M4, the leaves of tap clktap_top8 (20 registers over 45 x 57 um from a BUFx16f) saw 132.8 ps of slew at
+# TT, and a hole fill leaf of 9 registers over 50 um half-perimeter 64.2 ps, against the limit of 60 ps; tap
+# clktap_gate6 drove a clock gate 133 um from the rest of its gates at 99 ps (run r10e). A first version put a
+# buffer level below each wide net instead, and took the pose CDC's gated branch, split twice, 30 ps past the
+# latest register.
+set split_hpwl_um 42.0
+set split_group_um 26.0
+set split_max_groups 8
+
+proc points_hpwl {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_wide_clock_nets {} {
+    global dbu split_hpwl_um split_group_um split_max_groups cluster_rounds
+    set block [ord::get_db_block]
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set points {}
+        set registers 0
+        set macro 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                set macro 1
+            }
+            if {![regexp {^(BUF|INV)} [$master getName]]} {
+                incr registers
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+        }
+        # Only a buffer's net can be split: a clock gate is part of the function
+        if {$driver eq "" || $macro || !$registers || [llength $points] < 2 ||
+            ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set span [points_hpwl [concat $points [list [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]]]
+        if {$span > $split_hpwl_um} {
+            lappend wide [list $net $points $span]
+        }
+    }
+    set added 0
+    foreach item $wide {
+        lassign $item net points span
+        for {set k 2} {$k <= min($split_max_groups, [llength $points])} {incr k} {
+            set groups [cluster_points $points $k $cluster_rounds]
+            set widest [tcl::mathfunc::max {*}[lmap group $groups {points_hpwl [lindex $group 2]}]]
+            if {$widest <= $split_group_um} {
+                break
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set master [[$driver getMaster] getName]
+        set source [[$driver findITerm A] getNet]
+        set index 0
+        foreach group $groups {
+            lassign $group x y members
+            if {$index == 0} {
+                lassign [clear_of_macros $x $y] x y
+                $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                incr index
+                continue
+            }
+            set name [$driver getName]_split$index
+            set copy [trunk_buffer $name $master $x $y]
+            set leaf [clock_net ${name}_out]
+            [$copy findITerm Y] connect $leaf
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            [$copy findITerm A] connect $source
+            incr added
+            incr index
+        }
+        puts [format "Clock split: %s, %d loads over %.1f um, in %d groups of at most %.1f um" \
+                  [$net getName] [llength $points] $span [llength $groups] $widest]
+    }
+    puts "Clock split: [llength $wide] nets, $added copies of their drivers"
 }
 
 # Put a buffer in front of an instance's pin, beside the pin
@@ -562,7 +666,56 @@ proc balance_clock_tree {} {
     set tile [dict create occ_tile [tile_latency]]
     balance_taps clk $tile
     balance_branches clk $tile 16
+    floor_tile_pins
     balance_clock ring_clk {} 6
+}
+
+# Delay each tile's clock pin at its tap until it reaches cts_tile_pin_floor_ps at SS
+# The clock tree check reads the earliest register of both levels inside a tile: tile r07e's registers see
+# 148.4 to 219.6 ps after its clock pin, against the 184 ps mean of its view's clock tree paths that balancing
+# counts, so balancing left the tile pins at 313 to 325 ps on placement and 303 to 327 ps routed, and the
+# earliest tile register 107 ps before the top's latest (run r10e). At 340 ps the tile's earliest register comes
+# 488 ps and its latest 560 ps, inside the top's registers' spread.
+set cts_tile_pin_floor_ps 340.0
+proc tile_pin_latencies {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set latencies {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::tile_master} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/clk]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        dict set latencies [$inst getName] [sta::time_sta_ui [dict get $times clk SS]]
+    }
+    return $latencies
+}
+proc floor_tile_pins {} {
+    global cts_tile_pin_floor_ps
+    set added 0
+    for {set round 0} {$round < 3} {incr round} {
+        set delayed 0
+        dict for {tile time} [tile_pin_latencies] {
+            if {$round == 0} {
+                dict set start $tile $time
+            }
+            # A BUFx2 adds about 24 ps at SS
+            if {$cts_tile_pin_floor_ps - $time < 12.0} {
+                continue
+            }
+            delay_pin {*}[tap_above_branch [list $tile clk]] BUFx2_ASAP7_75t_L clktiledelay_$added
+            incr added
+            incr delayed
+        }
+        if {!$delayed} {
+            break
+        }
+    }
+    dict for {tile time} [tile_pin_latencies] {
+        puts [format "Tile clock pin %s: %.1f to %.1f ps" $tile [dict get $start $tile] $time]
+    }
+    puts "Tile clock pins: $added buffers toward $cts_tile_pin_floor_ps ps"
 }
 
 # Name the core clock trunk's nets: every net that a trunk or tap buffer drives
