@@ -64,6 +64,18 @@ add_pdn_connect -grid cull_sram -layers {M5 M6}
 add_pdn_connect -grid cull_sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid cull_sram -layers {M7 M8}
 
-# Join the tiles' M5 supply pins to the M6 straps
+# Cover the tiles with their own M6 and M7 straps
+# The drop analysis draws each tile's current from the middle row of its M5 supply pins. With the core's M6
+# and M7 at 10.8 and 21.6 um over the tiles, the tiles read 3.76% on VDD and 4.29% on VSS (run r10e); an M6
+# pair over the middle row changed little (3.73% and 3.66%), nor did M6 at 5.4 um (3.60% and 3.15%), a wide
+# middle pair (3.48% and 3.44%) or M8 at 10 um below the band (3.38% and 3.70%): the current runs along M6 to
+# the nearest M7 strap, up to 10.8 um. M7 at 10.8 um over the tiles, with an M6 pair over the middle row and
+# M6 at 10.8 um, read 1.91% on VDD at the tiles and 2.32% on VSS at the band's SRAM clock taps on r10e's
+# routes (estimates with the grid rebuilt on the routed top). Over the tiles the top's signals use M7 little
+# (1.9% of its capacity over the whole top at global routing), so the straps cost the routing almost nothing.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.984
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid tiles -layers {M5 M6}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
