@@ -17,6 +17,10 @@ set eco_delay_cells 0
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_repeater_cell BUFx4_ASAP7_75t_L
 set eco_delay_margin 2
+# A BUFx2 of RVT adds about 12 ps at FF and 25 ps at SS
+set eco_delay_step_ps 10.0
+set eco_setup_step_ps 30.0
+set eco_delay_chain_max 4
 source flow/common/corners.tcl
 source flow/$level/cts.tcl
 if {[file exists flow/$level/eco.tcl]} {
@@ -288,19 +292,33 @@ if {$eco_delay_cells} {
             dict set endpoints [get_full_name [get_property $path_end endpoint]] 1
         }
     }
+    # A miss deeper than one cell gets a chain, one cell for each eco_delay_step_ps that it lacks (run r11's
+    # ring node endpoint was 21 ps short at FF), where setup has eco_setup_step_ps for each
+    set cells 0
     foreach name [dict keys $endpoints] {
         set pin [get_pins $name]
         if {[get_property $pin direction] ne "input" || [string first / $name] < 0} {
             continue
         }
+        set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
-        if {[string is double -strict $setup] && $setup < $eco_setup_room} {
-            puts "eco: hold at $name left, setup slack $setup"
-            continue
+        set count 1
+        if {[string is double -strict $hold]} {
+            set count [expr {max(1, min($eco_delay_chain_max, int(ceil(($eco_delay_margin - $hold) / $eco_delay_step_ps))))}]
         }
-        dict set delay_pins $name $eco_delay_cell
+        if {[string is double -strict $setup]} {
+            while {$count > 1 && $setup < $eco_setup_room + ($count - 1) * $eco_setup_step_ps} {
+                incr count -1
+            }
+            if {$setup < $eco_setup_room} {
+                puts "eco: hold at $name left, setup slack $setup"
+                continue
+            }
+        }
+        dict set delay_pins $name [list $eco_delay_cell $count]
+        incr cells $count
     }
-    puts "eco: [dict size $delay_pins] hold endpoints for delay cells"
+    puts "eco: [dict size $delay_pins] hold endpoints for $cells delay cells"
 }
 
 # List the instances that the change made, moved or gave another outline
@@ -397,8 +415,11 @@ if {$eco_new_cells} {
     }
     close $swaps
     set delays [open $build/5_2_eco.delays w]
-    dict for {pin cell} $delay_pins {
-        puts $delays [list [list $pin] $cell]
+    dict for {pin entry} $delay_pins {
+        lassign $entry cell count
+        for {set index 0} {$index < $count} {incr index} {
+            puts $delays [list [list $pin] $cell]
+        }
     }
     foreach repeater $repeaters {
         puts $delays $repeater
