@@ -44,6 +44,9 @@ for {set round 1} {$round <= 2} {incr round} {
         break
     }
     puts "route: round $round, [llength $nets] nets of the markers routed again"
+    if {$round == 1} {
+        source flow/route_layers.tcl
+    }
     global_route -start_incremental
     foreach net $nets {
         set wire [$net getWire]

@@ -14,7 +14,7 @@ BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/l
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/global_route.tcl
 
 %-route: %-global_route FORCE
-	$(RUN) $* route build/$*/5_route.odb build/$*/5_1_global_route.odb flow/detail_route.tcl \
+	$(RUN) $* route build/$*/5_route.odb build/$*/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/detail_route.tcl
 
 # Clock and hold change on the routed database, with the changed nets routed again
