@@ -28,6 +28,10 @@ set eco_new_cells 0
 set eco_delay_cells 1
 set eco_hold_margin 8
 set eco_hold_trigger $eco_hold_margin
+# Delay cells go ahead of every endpoint left under 4 ps: the session that times the applied change reads the
+# port budgets from the changed tree and extracts the new routes, and in run r11 five endpoints that had kept
+# 2 ps or more after the swaps (three cull port inputs and two SRAM inputs) read -0.7 to -0.3 ps at FF there
+set eco_delay_margin 4
 
 # Give the mean latency at SS, in ps, of every register of the core clock, by pin
 proc register_latencies {} {
