@@ -305,6 +305,40 @@ proc plan_clock_splits {file} {
     puts "eco: $split slow clock nets planned for a split"
 }
 
+# Swap to SLVT the driver of each clock net whose register or gate pins see more than clock_slew_target_ps at TT
+# After the tree stage's splits, run r11 read 62.4 ps at TT on one hole fill leaf (9 registers over 33.5 um
+# half-perimeter from a BUFx16f), against the limit of 60 ps.
+proc sharpen_clock_edges {} {
+    global clock_slew_target_ps
+    set scene [sta::find_scene TT]
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [sta::Vertex_slew_scenes_string [lindex [$pin vertices] 0] rise $scene max 0 1]
+        if {![string is double -strict $slew] || $slew <= $clock_slew_target_ps} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    set swapped 0
+    dict for {name inst} $drivers {
+        if {![regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] _ASAP7_75t_SL other]} {
+            continue
+        }
+        set master [[ord::get_db] findMaster $other]
+        if {$master eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $master
+        incr swapped
+    }
+    puts "eco: [dict size $drivers] clock drivers of pins over $clock_slew_target_ps ps at TT, $swapped swapped to SLVT"
+}
+
 # Change the top's clock tree
 proc clock_eco {} {
     global block dbu
@@ -318,5 +352,6 @@ proc clock_eco {} {
     speed_late_branches 8
     delay_early_branches 8
     delay_early_tiles
+    sharpen_clock_edges
     puts "eco: clock after the change\n[clock_report]"
 }
