@@ -156,7 +156,14 @@ Balancing follows at SS with placement estimates: each tap is delayed by BUFx2 c
 below it, then each branch (a tap's registers, a clock gate's registers, a tile or SRAM clock pin) that is
 still more than half a buffer early. The target is the latest branch, but no later than 595 ps less the tile's
 late registers (25 ps after their mean) and 30 ps kept for the routed clock wires. The tile's internal latency
-comes from its SS view.
+comes from its SS view. A tile's earliest register comes 148.4 ps after its clock pin (tile r07e), earlier than
+the view's mean suggests, so each tile's pin is then delayed at its tap to at least 340 ps, which keeps its
+earliest register inside the top's spread (clock tree check of both levels, run r11b).
+
+Before balancing, each clock net that drives registers or gates and spans more than 42 um is split among
+copies of its driver on the same input, each over a group of at most 26 um. Global routing gives the clock
+layers only to nets that drive clock buffers, and a leaf routed on M2 to M4 over 100 um took its registers'
+clock edge to 132.8 ps at TT (run r10e; limit 60 ps).
 
 ``ring_clk`` (5 ns) serves only the ring node at the west end of the band. It crosses to ``clk`` only through the
 pose and status handshakes, whose data is held stable under a synchronized request.
@@ -333,7 +340,16 @@ Routed with this grid (run r10e), the band reads 1.72% on VDD and 2.32% on VSS, 
 4.3%. The analysis draws a tile's 15 mA through the middle row of its M5 supply pins, whose 0.12 um straps have
 about 4 ohm per um, and the nearest M6 strap of the core grid lies 4.5 um away. M6 and M7 at 5.4 um over the tiles
 bring the tiles to 1.89% and 2.32% on the same routes, but the crossbar's wires over the tiles then lose 32 ps of
-setup at global routing (run r10d), so the tiles' share of the grid is still open.
+setup at global routing (run r10d).
+
+The analysis's currents show where a tile's drop lies: each pin's share rises to M6 at the middle row and runs
+along M6 to the nearest M7 strap, up to 10.8 um with the core's M7 at 21.6 um, then along M7 to M8. M6 alone
+does not shorten that run, however dense or wide (3.4 to 3.7% for four such grids on r10e's routes, run r11).
+Each tile therefore has a grid of its own: M6 at 10.8 um with a pair over its middle row, and M7 at 10.8 um,
+joined to the core's M8. On r10e's routes it reads 1.91% on VDD at the tiles and 2.32% on VSS at the band's
+clock taps. The top's signals use about 2% of M7's capacity at global routing, and this grid keeps the core's
+M6 pitch, so it costs the routing nothing measurable: global routing after repair read -24.7 ps of setup with it
+(run r11b) against -24.9 ps without (r10a).
 
 RTL freeze
 ----------

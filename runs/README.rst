@@ -361,6 +361,28 @@ the run reaches the stage that measures them.
      - 30,595
      - -
      - r10
+   * - r11a
+     - nara_occ
+     - clock tree stage with split clock leaves, global routing
+     - -18.4
+     - -355
+     - -5.4
+     - 0
+     - -
+     - 30,595
+     - -
+     - r11
+   * - r11b
+     - nara_occ
+     - ECO and finish with the tiles' grid and tile pin floor; ``signoff --only`` clocks, ir, slack, electrical
+     - +0.7
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r11
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).
