@@ -6,7 +6,8 @@ static drop at the tiles (3.76% on ``VDD``, 4.29% on ``VSS``, limit 2.6%) and th
 through both levels (107.2 ps, limit 100 ps). Each was traced to its cause on r10e's database and mended in
 the stage that makes it. The tile is unchanged (r07e, r10a).
 
-r11a was the first clock tree change, judged at the tree stage and stopped there; r11b, in a build folder of its
+r11a, the clock tree change alone on r10's placement, was judged at the tree stage and at global routing (after
+repair -18.4 ps of setup and -5.4 ps of hold, against r10a's -24.9 and -8.1 ps); r11b, in a build folder of its
 own with the tile of r10a, took the top from the power grid through routing, ECO and finishing with the commits
 ``b702c7c`` and ``93ef15b`` (and ECO ``20438d3``), and was read with ``signoff run --only``, the clock tree check
 and the drop probes below. The release run (r12) then built everything from an empty build folder.
