@@ -17,7 +17,8 @@ step() {
   "$@" >"$log" 2>&1
   local status=$?
   local verdict
-  verdict=$(grep -E "^(SIGNOFF [A-Z]+|[A-Z_ ]+( [a-z_]+)? (PASS|FAIL|OPEN))$" "$log" | tail -n 1)
+  # The sign-off command's last line names the level after its verdict; the own checks end on a bare verdict
+  verdict=$(grep -E "^(SIGNOFF [A-Z]+ [a-z_]+|[A-Z_ ]+( [a-z_]+)? (PASS|FAIL|OPEN))($|[ :])" "$log" | tail -n 1 | cut -d: -f1)
   [ -n "$verdict" ] || verdict="no verdict line"
   if [ $status -ne 0 ]; then
     failed=$((failed + 1))
