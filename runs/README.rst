@@ -383,6 +383,28 @@ the run reaches the stage that measures them.
      - 30,595
      - -
      - r11
+   * - r12
+     - occ_tile
+     - release run: ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - -
+     - r12
+   * - r12
+     - nara_occ
+     - release run: ``make signoff`` from a clean checkout, SIGNOFF OPEN (slack, clocks)
+     - +0.7
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r12
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

@@ -6,33 +6,35 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r10_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
+<img src="runs/img/r12_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: not signed off.** Figures are from commit `6299c0f` (runs r10a to r10e), built from an empty build
-folder, unless the table names an older run. The lane tile `occ_tile` passes its whole sign-off run (SIGNOFF PASS,
-run r10a, whose layout is byte for byte that of run r07e). The top `nara_occ` with the RTL changes after run r06d is routed, and after its ECO it meets setup and
-hold at every corner and the slew limits (run r10e). Its whole sign-off run still fails on clock slew at TT and
-on the static drop at the tiles, and the clock tree check through both levels fails on skew. Each miss is in
-`signoff/pending`.
+**Status: release 1.0, not signed off.** Every figure below comes from run r12, one `make signoff` from a clean
+checkout with an empty build folder, whose layouts are those of the flow at commit `fb8b601` (see runs/r12_release.rst),
+unless the table names another run. The lane tile `occ_tile` is signed off (SIGNOFF PASS). The top `nara_occ`
+reads SIGNOFF OPEN: 28 checks pass, including DRC, LVS, the static drop, electrical, crossings and levels, and two
+stay open by less than 2 ps, hold at FF (-0.43 ps at two SRAM inputs) and clock slew at TT (61.4 ps against 60 ps
+at 8 registers of one hole fill leaf). Each miss is in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r10a |
-| Core clock at SS, top | the same | setup +0.3 ps, hold at FF +2.2 ps, at SS +14.2 ps, at TT +11.9 ps, extracted | r10e |
-| Core clock, flat through both levels | the same | func: setup at SS +0.3 ps, hold at FF +0.5 ps; shift: setup +4,414 ps, hold at FF +0.5 ps (FLAT_TIMING PASS) | r10e |
-| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | bench `+test=workload` |
-| Evictions, workload | reported (DR-14) | 4,405 with 12 entries | bench `+test=workload` |
-| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r10a |
-| Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,595 after synthesis, 41,527 in the routed top, tiles excluded | r10e |
-| Clock insertion delay | at most 595 ps from the corner pin | 574.6 ps, both levels routed and extracted | r10e |
-| Clock skew | at most 100 ps | 107.2 ps over 34,624 flops of both levels, missed (earliest in tile u_lane6) | r10e |
-| Clock slew | at most 60 ps at TT | 132.8 ps at 43 of 7,521 top clock pins, missed | r10e |
-| SLVT share | at most 28% of cells per level | tile 0.28%, top 0.49% | r05a, r10e |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 3.76% VDD, 4.29% VSS at the tiles, missed (1.89% and 2.32% with a denser grid over the tiles on the same routes, an estimate) | r07e, r10e, r10 |
-| Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r10a, r07e |
-| Scan shift | every chain flushes | top: 20 chains, 64 pattern bits each, in place | r10e |
-| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r10a, r10e |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` FAIL on clocks and ir | r10a, r10e |
+| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r12 |
+| Core clock at SS, top | the same | setup +0.7 ps; hold at FF -0.43 ps at two SRAM inputs (open), at SS +13.6 ps, at TT +10.1 ps, extracted | r12 |
+| Core clock, flat through both levels | the same | func: setup at SS +0.7 ps, hold at FF -0.4 ps (the same two SRAM inputs); shift: setup +4,426 ps, hold -0.4 ps (FLAT_TIMING FAIL) | r12 |
+| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | r12, bench `+test=workload` |
+| Evictions, workload | reported (DR-14) | 4,405 with 12 entries | r12, bench `+test=workload` |
+| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r12 |
+| Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,595 after synthesis, 41,589 in the routed top, tiles excluded | r12 |
+| Outline at RTL freeze | tile at most 6,929 um2, top at most 91,561 um2 | 6,928.4 um2, 91,560.1 um2 | r12 |
+| Clock insertion delay | at most 595 ps from the corner pin | 572.1 ps over 34,624 flops of both levels, routed and extracted | r12 |
+| Clock skew | at most 100 ps | 89.1 ps over the same flops (CLOCK_TREE PASS) | r12 |
+| Clock slew | at most 60 ps at TT | 61.4 ps at 8 of 7,521 top clock pins, one hole fill leaf (open) | r12 |
+| SLVT share | at most 28% of cells per level | tile 0.35%, top 0.53% | r12 |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 1.91% VDD (tiles), 2.32% VSS (build bank 2's clock taps) | r12 |
+| Power over the workload's warp | reported | tile 10.6 mW; top with its eight tiles 223.4 mW: the tiles 84.9 mW, the twelve SRAMs 126.6 mW (an estimate: their typical Liberty views' power plus the specification's 5 or 7 mW each), the top's own cells 11.9 mW | r12 |
+| Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r12, r07e |
+| Scan shift | every chain flushes | tile and top: 20 chains, 64 pattern bits each, in place | r12 |
+| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r12 |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` SIGNOFF OPEN (28 passed; open: slack, clocks) | r12 |
 
 ## What is closed and what is open
 
@@ -40,22 +42,32 @@ Closed: the specification and the reference model, the RTL of both levels (froze
 r06d named in their commits), the bench (nine runs, which check the RTL's assertions on the crossbar's credits and
 FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds),
 coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels to
-GDS with an ECO stage after routing, the tile with a whole sign-off run that passes, and the top's routing, setup,
-hold, data slew, crossings, levels, DRC and LVS, and flat timing through both levels (run r10e). The tile's lane
-registers move within their two-row limit, and the register check fails when the bound is taken away. The hand-off views build with `make handoff` and are
-checked by `make check-handoff` (see doc/integration.rst).
+GDS with an ECO stage after routing, and `make signoff` in one run from a clean checkout (r12). The tile is signed
+off. The top passes DRC, LVS, the static drop, setup, electrical, crossings, levels and 21 more of the sign-off
+command's checks, and the clock tree check through both levels. The tile's lane registers move within their
+two-row limit, and the register check fails when the bound is taken away. The hand-off views build with
+`make handoff` and are checked by `make check-handoff` (see doc/integration.rst).
 
 Open, each with its figure in `signoff/pending`:
-- clock slew at TT on 43 top clock pins (132.8 ps), from leaf nets that spread over up to 45 x 57 um;
-- the top's static drop at the tiles (3.76% and 4.29%). A denser M6 and M7 grid over the tiles reads 1.89% and
-  2.32% on the same routes, but cost 32 ps of setup at global routing (run r10d);
-- the clock tree check through both levels (skew 107.2 ps, the earliest registers in tile u_lane6);
-- the hand-off check's timing comparison on r10e's views (outputs' hold up to 50.9 ps optimistic at FF, scan
-  ports more, since each output has one arc); doc/integration.rst still gives run r06d's figures;
-- `make signoff` in one run from a clean checkout, which has not been run; no release has been made.
+- hold at FF at two SRAM inputs of the top, -0.43 ps and -0.33 ps, which the ECO's own session read above its
+  4 ps trigger for a delay cell; flat timing through both levels misses by the same;
+- clock slew at TT at one hole fill leaf, 61.4 ps against 60 ps at 8 registers (132.8 ps at 43 pins in r10e);
+- the hand-off check's timing comparison: the views match the layout, but each output's one arc makes its hold up
+  to 80.8 ps optimistic at SS and 46.2 ps at FF, and the scan ports differ by up to 181.5 ps (run r12);
+- the SRAMs' timing and power rest on the platform's typical-only views and the specification's figures, so
+  every SRAM path, the power and the drop are estimates.
 
 The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
 workload 8,231 cycles.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It holds the RTL, bench, constraints and flow with which run r12 built
+and judged both levels (the layouts are those of the flow at `fb8b601`), the run's record (runs/r12_release.rst),
+the integration notes (doc/integration.rst) and the hand-off views' scripts. The views themselves are built, not
+committed: `make handoff` writes GDS, LEF, Liberty of both modes at SS, TT and FF, the boundary SDC, the netlists
+and the SPEF of both levels into `build/handoff/` from the routed databases. The tile is signed off; the top is
+not (two near misses above, and the hand-off check's timing comparison), so the release is not signed off.
 
 ## RTL freeze
 
@@ -80,7 +92,8 @@ on the placed tile's abstract), the early sign-off of both levels on their place
 scan check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels to GDS from the checkout, runs `signoff run` on each level, the tile first,
-then the project's own checks on the routed databases, and last writes and checks the hand-off views. It takes hours and runs outside CI.
+then the project's own checks on the routed databases, and last writes and checks the hand-off views. It runs
+outside CI: about 3.5 hours on 7 threads (run r12).
 
 | Command | Result |
 |---|---|
