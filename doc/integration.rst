@@ -7,8 +7,9 @@ reset, configure and test the macro, and what the views that you receive rest on
 register map are in the Nara-OCC specification, and the ports' timing and handshakes in the Nara-OCC
 interface.
 
-The macro is not signed off yet (see Open items). Every figure below names the run that made it. The views
-and figures now come from run r06d, the first routed top, and will be written again from the release run.
+This is release 1.0. The macro is not signed off: the tiles are, the top has two near misses and the views'
+timing one open item (see Open items). Every figure below comes from run r12, the release run (one
+``make signoff`` from a clean checkout), unless it names another run.
 
 Views
 -----
@@ -65,10 +66,10 @@ the south edge as well. The cull port sits at the middle of the north edge towar
 and scan pins are on the west edge. The views were written and checked in R0 only.
 
 The macro routes on M1 to M7 and its LEF obstructs those layers over the whole outline. M8 is obstructed
-only under its 38 horizontal supply straps (1.6 um wide, 2 um in the SRAM band from y 252 to 298 um), and
+only under its horizontal supply straps (1.6 um wide, 2 um in the SRAM band from y 252 to 298 um), and
 M9 carries the supply pins. Leave M9 over the macro to the supply straps and bumps.
 
-.. list-table:: Pins, run r06d
+.. list-table:: Pins, run r12
    :header-rows: 1
 
    * - Interface
@@ -129,40 +130,32 @@ x 26.68 + 40i um and y 20 + 40j um and ``VSS`` bumps at x 43.08 + 40i um and y 4
 strap beneath it at three points 6 um apart. That feeds every other strap of each net (7 of 15). If your
 bumps sit elsewhere, the drop inside the macro changes.
 
-.. list-table:: Power and drop, at TT
+.. list-table:: Power and drop, at TT, run r12
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
-   * - power of the macro over the bench's whole workload run
-     - 186.4 mW (tiles at their own run's 6.17 mW each)
-     - r06d
-   * - power of the top over the warp of one eye (beat 0 to ``cull_grid_valid``, 431 to 9,196 ns)
-     - 137.8 mW, of which the SRAMs 126.7 mW
-     - r06d
-   * - power of the top over the whole workload run (0 to 16,525 ns)
-     - 137.1 mW
-     - r06d
-   * - power of one tile over the warp window
-     - 10.6 mW (6.17 mW over the whole run, r05a)
-     - r06d
-   * - macro over that window, top and eight tiles
-     - 222.9 mW, about 320 mA at 0.70 V
-     - r06d
+   * - power of the macro over the warp of one eye (beat 0 to ``cull_grid_valid``, 431 to 9,187 ns)
+     - 223.4 mW, about 319 mA at 0.70 V
+   * - of which the eight tiles
+     - 84.9 mW (10.6 mW each, from the tile's own run over the same window)
+   * - of which the twelve SRAMs
+     - 126.6 mW, an estimate (see below)
+   * - of which the top's own cells
+     - 11.9 mW
    * - static drop in the top, its share 2.6% of each rail
-     - 8.39% on ``VDD``, 7.69% on ``VSS``, at the SRAMs
-     - r06d
+     - 1.91% on ``VDD`` at the tiles, 2.32% on ``VSS`` at build bank 2's clock taps
    * - static drop in a tile, its share 0.4%
-     - 0.22% on ``VDD``, 0.20% on ``VSS``
-     - r05a
+     - 0.29% on ``VDD``, 0.24% on ``VSS``
 
 The specification allows 3% per rail for the whole macro, split as 2.6% in the top and 0.4% in a tile,
 because the drops of the levels add. The drop of your grid up to the M9 straps is not part of this share.
 Activity comes from the bench's workload run on the final netlist without cell delays, so glitches are left
-out. Each SRAM's power is the platform Liberty's own (5.85 mW for a build bank and 2.98 mW for a cull bank
-over the warp) plus the specification's 5 mW or 7 mW, which the sign-off configuration adds to each
-instance. The SRAM power is therefore an estimate, and probably a high one.
+out. Each SRAM's power is the platform Liberty's own plus the specification's 5 mW (build bank) or 7 mW (cull
+bank), which the sign-off configuration adds to each instance. The platform's SRAM views already carry an
+internal power of their own, so the SRAM power is an estimate, and probably a high one. Over each tile the top
+has a grid of its own, M6 and M7 at 10.8 um, which the drop analysis showed to carry the tiles' current best
+(runs r11 and r12).
 
 Clocks
 ------
@@ -174,29 +167,29 @@ or hold arc at an input is measured at the clock pin. Add no latency to the macr
 budgets as they are counted, your registers at the macro's ports should see their clock about one mean
 insertion delay after the macro's clock pin.
 
-.. list-table:: Insertion delay from the clock pin, run r06d
+.. list-table:: Insertion delay from the clock pin, run r12
    :header-rows: 1
 
    * - Clock and registers
      - SS
      - TT
      - FF
-   * - ``clk``, the top's 5,764 registers (flow report, extracted)
-     - 510.9 to 587.9 ps, mean 554.9 ps
+   * - ``clk``, the top's 6,448 registers (flow report, extracted)
+     - 501.9 to 568.9 ps, mean 542.5 ps
      -
-     - 335.9 to 389.1 ps, mean 362.2 ps
-   * - ``clk``, all 33,940 flops of both levels (clock tree check)
-     - 486.1 to 593.3 ps
+     - 330.0 to 382.0 ps, mean 354.6 ps
+   * - ``clk``, all 34,624 flops of both levels (clock tree check)
+     - 483.0 to 572.1 ps
      -
      -
    * - ``clk``, register the budgets count from, early and late
-     - 506.1, 588.2 ps
-     - 397.7, 457.8 ps
-     - 332.9, 383.6 ps
+     - 494.8, 574.8 ps
+     - 388.3, 447.8 ps
+     - 325.8, 375.5 ps
    * - ``ring_clk``, register the budgets count from, early and late
-     - 219.8, 258.1 ps
-     - 169.1, 198.2 ps
-     - 140.5, 164.1 ps
+     - 212.6, 249.3 ps
+     - 163.3, 189.8 ps
+     - 134.6, 156.0 ps
 
 The early and late arrivals include the 5% on-chip variation. The boundary SDC of each corner puts them on
 the virtual clocks ``clk_registers`` and ``ring_clk_registers``, which stand for your registers. The
@@ -262,7 +255,7 @@ The macro has 20 scan chains, and every flop is on one of them. ``scan_en`` high
 and opens every clock gate. Shift runs at 100 MHz on both clocks, with 40% of the 10 ns cycle outside the
 macro at the scan pins and at ``scan_en``.
 
-.. list-table:: Scan chains, run r06d
+.. list-table:: Scan chains, run r12
    :header-rows: 1
 
    * - Chains
@@ -275,7 +268,7 @@ macro at the scan pins and at ``scan_en``.
      - lane tile ``u_lanek``
    * - 16, 17, 18
      - ``clk``
-     - 1,924, 1,921, 1,919
+     - 2,152, 2,149, 2,147
      - top
    * - 19
      - ``ring_clk``
@@ -298,7 +291,7 @@ top, its tiles' netlists and both levels' parasitics, under the same boundary SD
 modes. The tolerance is 10 ps. ``rst_n`` and ``ring_rst_n`` are not compared, because their maximum delay
 ignores clock latency, which the views' arcs contain.
 
-.. list-table:: Views against flat timing, functional mode, run r06d
+.. list-table:: Views against flat timing, functional mode, run r12
    :header-rows: 1
 
    * - Ports
@@ -307,34 +300,33 @@ ignores clock latency, which the views' arcs contain.
      - Hold, view minus flat
    * - inputs to the top's registers
      - SS, FF
-     - -0.1 to 0 ps
+     - 0 to +0.1 ps
      - 0 ps
    * - outputs
      - SS
-     - -13 to -10 ps
-     - +23 to +93 ps
+     - -12.4 to 0 ps
+     - 0 to +80.8 ps
    * - outputs
      - FF
-     - -6 to -5 ps
-     - +13 to +51 ps
+     - -5.6 to 0 ps
+     - 0 to +46.2 ps
    * - scan ports, which reach the tiles
      - SS
-     - -153 to +30 ps
-     - up to +161 ps
+     - -147.7 to +31.5 ps
+     - up to +181.5 ps
    * - scan ports, which reach the tiles
      - FF
-     - -105 to +15 ps
-     - up to +104 ps
+     - -108.3 to +16.1 ps
+     - up to +113.9 ps
 
 A positive difference means that the view is optimistic. The outputs' hold is optimistic because one delay
 serves both checks. The scan ports and ``scan_en`` reach the tiles, which the top's views see only through
-the tiles' own views, and those carry no derate either. In shift, ``scan_en`` is 231 ps optimistic at SS and
-104 ps at FF.
+the tiles' own views, and those carry no derate either. In shift, ``scan_en`` is 156.2 ps optimistic for setup
+at FF.
 
-Flat timing finds a setup miss at ``cull_grid_valid`` at SS (-10.6 ps, which the view shows as -20.8 ps)
-and three hold misses at FF: ``cull_req_depth[4]`` (-1.7 ps, shown by the view too), ``scan_out[0]``
-(-3.0 ps) and ``scan_out[1]`` (-2.0 ps), which the view hides (+64.7 ps and +101.7 ps). Until the views are
-corrected, time the outputs, the scan ports and ``scan_en`` flat with the netlists and SPEF.
+Flat timing under the boundary SDC finds a setup miss at ``scan_out[8]`` at SS (-6.8 ps; the view shows
+-40.1 ps) and a hold miss at ``src_tready`` at FF in both modes (-3.7 ps), which the view hides. Until the views
+are corrected, time the outputs, the scan ports and ``scan_en`` flat with the netlists and SPEF.
 
 What rests on estimates
 -----------------------
@@ -352,31 +344,20 @@ Open items
 
 Each of these stands in signoff/pending or the README with its figure.
 
-.. list-table:: Open items, run r06d
+.. list-table:: Open items, run r12
    :header-rows: 1
 
    * - Item
      - Figure
-   * - setup of the top at SS
-     - -215.3 ps on 82 endpoints (crossbar lane FIFO to bank update, SRAM read data into the hole fill)
    * - hold of the top at FF
-     - -24.4 ps on 350 endpoints (ring node); -28.1 ps flat at the tile-to-top eviction boundary
-   * - ``cull_grid_valid`` against its 330 ps budget, flat at SS
-     - -10.6 ps (the view gives -20.8 ps)
-   * - clock skew through both levels
-     - 107.2 ps against 100 ps
+     - -0.43 ps at ``u_build_bank3``'s ``waddr_in[3]`` and -0.33 ps at ``u_cull_bank0``; flat timing through both
+       levels reads the same
    * - clock slew at TT
-     - 79.7 ps against 60 ps at 38 clock pins
-   * - data slew at SS
-     - 0.472 ns against 0.32 ns at 7 pins
-   * - static drop in the top
-     - 8.39% on ``VDD`` and 7.69% on ``VSS`` against 2.6%
-   * - the tile's whole sign-off run after the crossbar change
-     - not run
+     - 61.4 ps against 60 ps at the 8 registers of one hole fill leaf
    * - timing views against flat timing
-     - inputs within 0.1 ps; outputs' hold up to 93 ps and the tiles' scan ports up to 161 ps optimistic
+     - inputs within 0.1 ps; outputs' hold up to 80.8 ps and the tiles' scan ports up to 181.5 ps optimistic
        (see Timing views)
-   * - hold at the boundary, flat at FF
-     - -3.0 ps at ``scan_out[0]``, -2.0 ps at ``scan_out[1]``, -1.7 ps at ``cull_req_depth[4]``
+   * - the boundary, flat under the boundary SDC
+     - setup -6.8 ps at ``scan_out[8]`` at SS, hold -3.7 ps at ``src_tready`` at FF
    * - SRAM layout
      - to be supplied by you
