@@ -115,7 +115,12 @@ What stays open
 - Hold at FF at two SRAM inputs, -0.43 ps at ``u_build_bank3``'s ``waddr_in[3]`` and -0.33 ps at ``u_cull_bank0``.
   Both kept more than the ECO's 4 ps trigger for a delay cell in the ECO's own session, which times the swaps on
   the routed wires before they are extracted again; the session that times the applied change reads them 4 to
-  5 ps worse. A second delay-cell round timed as that session times it is the next step; it was not run.
+  5 ps worse. A probe ran the ECO stage's script a second time on r12's ECO database (r12b, in a build folder
+  of its own, with the flow of ``e838519``): its own session then read the two misses as they are, swapped 219
+  cells and put 16 delay cells ahead of the endpoints left under 4 ps, and after finishing
+  ``signoff run --only slack,clocks,electrical,routing`` read setup +5.2 ps and hold +4.5 ps at FF (slack passes
+  but for the then stale pending row), electrical and routing PASS, and clock slew unchanged. The flow does not
+  run that second round yet, and r12b's layout had no DRC, LVS or drop run; it is not the release.
 - The hand-off views' timing: each output has one arc, from its latest path, for setup and hold alike, so the
   outputs' hold is optimistic, and the tiles' scan paths reach the top's views only through the tiles' views. The
   boundary SDC's flat shift hold at FF reads -3.7 ps at ``src_tready``.

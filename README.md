@@ -32,7 +32,7 @@ at 8 registers of one hole fill leaf). Each miss is in `signoff/pending`.
 | Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 1.91% VDD (tiles), 2.32% VSS (build bank 2's clock taps) | r12 |
 | Power over the workload's warp | reported | tile 10.6 mW; top with its eight tiles 223.4 mW: the tiles 84.9 mW, the twelve SRAMs 126.6 mW (an estimate: their typical Liberty views' power plus the specification's 5 or 7 mW each), the top's own cells 11.9 mW | r12 |
 | Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r12, r07e |
-| Scan shift | every chain flushes | tile and top: 20 chains, 64 pattern bits each, in place | r12 |
+| Scan shift | every chain flushes | top: 20 chains (16 through the tiles, whose 2 chains have 1,761 flops each), 64 pattern bits each, in place; tile alone the same | r12 |
 | Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r12 |
 | Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` SIGNOFF OPEN (28 passed; open: slack, clocks) | r12 |
 
@@ -43,14 +43,15 @@ r06d named in their commits), the bench (nine runs, which check the RTL's assert
 FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds),
 coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels to
 GDS with an ECO stage after routing, and `make signoff` in one run from a clean checkout (r12). The tile is signed
-off. The top passes DRC, LVS, the static drop, setup, electrical, crossings, levels and 21 more of the sign-off
-command's checks, and the clock tree check through both levels. The tile's lane registers move within their
+off. The top passes 28 of the sign-off command's checks, DRC, LVS, the static drop, electrical, crossings and levels
+among them, its setup (+0.7 ps at SS) and the clock tree check through both levels. The tile's lane registers move within their
 two-row limit, and the register check fails when the bound is taken away. The hand-off views build with
 `make handoff` and are checked by `make check-handoff` (see doc/integration.rst).
 
 Open, each with its figure in `signoff/pending`:
 - hold at FF at two SRAM inputs of the top, -0.43 ps and -0.33 ps, which the ECO's own session read above its
-  4 ps trigger for a delay cell; flat timing through both levels misses by the same;
+  4 ps trigger for a delay cell; flat timing through both levels misses by the same. A second round of the ECO
+  on r12's database closed it in a probe (r12b: hold +4.5 ps, setup +5.2 ps), which the flow does not run yet;
 - clock slew at TT at one hole fill leaf, 61.4 ps against 60 ps at 8 registers (132.8 ps at 43 pins in r10e);
 - the hand-off check's timing comparison: the views match the layout, but each output's one arc makes its hold up
   to 80.8 ps optimistic at SS and 46.2 ps at FF, and the scan ports differ by up to 181.5 ps (run r12);
