@@ -405,6 +405,17 @@ the run reaches the stage that measures them.
      - 30,595
      - -
      - r12
+   * - r12b
+     - nara_occ
+     - probe: a second ECO round on r12's database, finish, ``signoff --only`` slack, clocks, electrical, routing
+     - +5.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r12
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).
