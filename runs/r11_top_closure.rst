@@ -74,7 +74,9 @@ routes setup read -24.7 ps and hold -21.1 ps at FF (r10a: -24.9 and -8.1 ps); th
 endpoint (``u_ring_node/holding_enables[0]``) whose gated capture branch came 47 ps after its launch. Detailed
 routing reached 0 markers only in its 32nd stubborn-tile round (19 M6 shorts among build bank 6's read wires
 until the 11th). Routing now takes the nets of any marker that the router's rounds leave, removes their
-wires and routes them again, twice at most (``b61a58c``); the release run did not need it.
+wires and routes them again, twice at most (``b61a58c``); the release run did not need it. Its reading of the
+router's report was tried on r11b's report of round 10 (24 nets found) and on a report naming a net that the
+database does not hold, where it stops with an error.
 
 ECO
 ---
