@@ -27,7 +27,21 @@ if {[file exists flow/$level/eco.tcl]} {
     source flow/$level/eco.tcl
 }
 source scripts/flow/hold_classes.tcl
-open_stage $build/5_route.odb
+# Rounds of the change, each in a session of its own (mk/backend.mk): round n reads the database that round n-1
+# wrote (the routed one for the first) with that database's own extracted wires, and writes 5_2_eco_n, the last
+# round 5_2_eco. The apply and report sessions take both names from the environment.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round < 1 || $eco_round > $eco_rounds} {
+    error "eco: round $eco_round is outside 1 to $eco_rounds"
+}
+set eco_source [expr {$eco_round == 1 ? "5_route" : "5_2_eco_[expr {$eco_round - 1}]"}]
+set eco_name [expr {$eco_round == $eco_rounds ? "5_2_eco" : "5_2_eco_$eco_round"}]
+set ::env(ECO_SOURCE) $eco_source
+set ::env(ECO_NAME) $eco_name
+set ::env(ECO_ROUND) $eco_round
+puts "eco: round $eco_round of $eco_rounds, from $eco_source.odb to $eco_name.odb"
+open_stage $build/$eco_source.odb
 set block [ord::get_db_block]
 set_dont_use [concat $dont_use_cells $post_tree_dont_use]
 source flow/route_layers.tcl
@@ -35,8 +49,8 @@ set start [clock seconds]
 
 source flow/common/eco_report.tcl
 
-read_extracted 5_2_eco_before
-report_eco 5_2_eco_before
+read_extracted ${eco_name}_before
+report_eco ${eco_name}_before
 
 # Keep each instance's master, place and status, and each net's pin count
 set instances_before {}
@@ -57,7 +71,7 @@ if {$eco_new_cells} {
 }
 
 # Change the clock tree where the level asks for it
-file delete $build/5_2_eco.splits
+file delete $build/$eco_name.splits
 if {[info procs clock_eco] ne ""} {
     clock_eco
 } else {
@@ -201,8 +215,8 @@ if {$hold_before < $eco_hold_trigger} {
 proc sharpen_slow_edges {hold_room} {
     global build
     set drivers {}
-    report_check_types -max_slew -violators -no_line_splits > $build/reports/5_2_eco_slew.rpt
-    set channel [open $build/reports/5_2_eco_slew.rpt r]
+    report_check_types -max_slew -violators -no_line_splits > $build/reports/${eco_name}_slew.rpt
+    set channel [open $build/reports/${eco_name}_slew.rpt r]
     set report [read $channel]
     close $channel
     foreach line [split $report "\n"] {
@@ -235,8 +249,8 @@ sharpen_slow_edges $eco_hold_room
 # After its SLVT swap, run r10c's worst net (196 um from a BUFx3) still read 0.353 ns.
 proc plan_repeaters {cell} {
     global build
-    report_check_types -max_slew -violators -no_line_splits > $build/reports/5_2_eco_slew_left.rpt
-    set channel [open $build/reports/5_2_eco_slew_left.rpt r]
+    report_check_types -max_slew -violators -no_line_splits > $build/reports/${eco_name}_slew_left.rpt
+    set channel [open $build/reports/${eco_name}_slew_left.rpt r]
     set report [read $channel]
     close $channel
     set nets {}
@@ -388,13 +402,13 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 if {$eco_new_cells} {
-    global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build/reports/${eco_name}_congestion.rpt
     global_connect
 }
 
 if {[dict size $touched]} {
-    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-    set antenna_nets [check_antennas -report_file $build/reports/5_2_eco_antennas.rpt]
+    detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
+    set antenna_nets [check_antennas -report_file $build/reports/${eco_name}_antennas.rpt]
     puts "Nets with antenna violations: $antenna_nets"
 }
 puts "eco: changed and routed in [expr {[clock seconds] - $start}] s"
@@ -404,9 +418,9 @@ puts "eco: changed and routed in [expr {[clock seconds] - $start}] s"
 # half the DEF's routes gone, 7,200 minimum area markers), so a session of its own applies the swaps to the
 # routed database.
 if {$eco_new_cells} {
-    write_db $build/5_2_eco.odb
+    write_db $build/$eco_name.odb
 } else {
-    set swaps [open $build/5_2_eco.swaps w]
+    set swaps [open $build/$eco_name.swaps w]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {$master ne [lindex [dict get $instances_before [$inst getName]] 0]} {
@@ -414,7 +428,7 @@ if {$eco_new_cells} {
         }
     }
     close $swaps
-    set delays [open $build/5_2_eco.delays w]
+    set delays [open $build/$eco_name.delays w]
     dict for {pin entry} $delay_pins {
         lassign $entry cell count
         for {set index 0} {$index < $count} {incr index} {
@@ -425,17 +439,18 @@ if {$eco_new_cells} {
         puts $delays $repeater
     }
     close $delays
-    exec openroad -no_init -exit flow/eco_apply.tcl > $build/logs/eco_apply.log 2>@1
-    puts [exec tail -n 1 $build/logs/eco_apply.log]
+    exec openroad -no_init -exit flow/eco_apply.tcl > $build/logs/${eco_name}_apply.log 2>@1
+    puts [exec tail -n 1 $build/logs/${eco_name}_apply.log]
 }
 
 # Time the changed database on its own extracted wires, in a session of its own where delay cells were added
 if {[dict size $delay_pins] || [llength $repeaters]
-    || ([file exists $build/5_2_eco.splits] && [file size $build/5_2_eco.splits])} {
-    exec openroad -no_init -exit flow/eco_report.tcl > $build/logs/eco_report.log 2>@1
-    puts "5_2_eco:\n[exec cat $build/reports/5_2_eco.rpt]"
+    || ([file exists $build/$eco_name.splits] && [file size $build/$eco_name.splits])} {
+    exec openroad -no_init -exit flow/eco_report.tcl > $build/logs/${eco_name}_report.log 2>@1
+    puts "$eco_name:\n[exec cat $build/reports/$eco_name.rpt]"
 } else {
-    read_extracted 5_2_eco
-    report_eco 5_2_eco
+    read_extracted $eco_name
+    report_eco $eco_name
 }
-puts "eco: done in [expr {[clock seconds] - $start}] s"
+puts "eco: round $eco_round done in [expr {[clock seconds] - $start}] s"
+

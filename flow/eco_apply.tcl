@@ -1,12 +1,17 @@
 # Threshold voltage swaps and delay cells on the routed database
 
 source flow/common/open.tcl
-read_db $build/5_route.odb
+set eco_source $::env(ECO_SOURCE)
+set eco_name $::env(ECO_NAME)
+set eco_round $::env(ECO_ROUND)
+# New instances are named by round
+set prefix [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+read_db $build/$eco_source.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Swap each listed instance to its new master
-set swaps [open $build/5_2_eco.swaps r]
+set swaps [open $build/$eco_name.swaps r]
 set count 0
 while {[gets $swaps line] >= 0} {
     lassign $line name master_name
@@ -25,16 +30,16 @@ close $swaps
 # Only the new cells move and only their nets are routed again; the swaps above come before the incremental
 # global route, so that it keeps the swapped cells' wires.
 set delays {}
-if {[file exists $build/5_2_eco.delays]} {
-    set channel [open $build/5_2_eco.delays r]
+if {[file exists $build/$eco_name.delays]} {
+    set channel [open $build/$eco_name.delays r]
     while {[gets $channel line] >= 0} {
         lappend delays $line
     }
     close $channel
 }
 set splits {}
-if {[file exists $build/5_2_eco.splits]} {
-    set channel [open $build/5_2_eco.splits r]
+if {[file exists $build/$eco_name.splits]} {
+    set channel [open $build/$eco_name.splits r]
     while {[gets $channel line] >= 0} {
         lappend splits $line
     }
@@ -60,7 +65,7 @@ if {[llength $delays] || [llength $splits]} {
             set x [expr {double($x) / $dbu}]
             set y [expr {double($y) / $dbu}]
         }
-        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name eco_delay_$index -net_name eco_delay_${index}_net \
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${prefix}_delay_$index -net_name ${prefix}_delay_${index}_net \
             -location [list $x $y]
         lappend changed_nets [$iterm getNet]
         incr index
@@ -68,8 +73,8 @@ if {[llength $delays] || [llength $splits]} {
     foreach entry $splits {
         lassign $entry name x y pins
         set driver [$block findInst $name]
-        set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
-        set net [odb::dbNet_create $block ${name}_split_out]
+        set copy [odb::dbInst_create $block [$driver getMaster] ${name}_${prefix}_split]
+        set net [odb::dbNet_create $block ${name}_${prefix}_split_out]
         $net setSigType CLOCK
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
         [$copy findITerm Y] connect $net
@@ -105,11 +110,11 @@ if {[llength $delays] || [llength $splits]} {
         }
     }
     puts "eco_apply: [llength [lsort -unique $changed_nets]] nets to route again"
-    global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
-    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    global_route -end_incremental -congestion_report_file $build/reports/${eco_name}_congestion.rpt
+    detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
     puts "eco_apply: [llength $delays] delay cells and [llength $splits] clock driver copies placed and routed"
 }
 
-write_db $build/5_2_eco.odb
+write_db $build/$eco_name.odb
 puts "eco_apply: $count instances swapped, [llength $delays] delay cells, [llength $splits] clock nets split,\
-      wrote $build/5_2_eco.odb"
+      wrote $build/$eco_name.odb"

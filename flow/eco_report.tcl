@@ -7,9 +7,10 @@ if {[file exists flow/$level/eco.tcl]} {
     source flow/$level/eco.tcl
 }
 source scripts/flow/hold_classes.tcl
-open_stage $build/5_2_eco.odb
+set eco_name $::env(ECO_NAME)
+open_stage $build/$eco_name.odb
 set block [ord::get_db_block]
 source flow/common/eco_report.tcl
 
-read_extracted 5_2_eco
-report_eco 5_2_eco
+read_extracted $eco_name
+report_eco $eco_name

@@ -17,11 +17,17 @@ BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/l
 	$(RUN) $* route build/$*/5_route.odb build/$*/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/detail_route.tcl
 
-# Clock and hold change on the routed database, with the changed nets routed again
+# Clock and hold change on the routed database, with the changed nets routed again, in rounds
+# Each round times the database that the round before wrote on its own extracted wires. In release run r12 the
+# top's first round left two SRAM inputs at -0.43 and -0.33 ps of hold at FF, which it had read over its 4 ps
+# trigger for a delay cell; a second round on that database (probe r12b) took hold to +4.5 ps.
+eco_rounds_occ_tile := 1
+eco_rounds_nara_occ := 2
 %-eco: %-route FORCE
 	$(RUN) $* eco build/$*/5_2_eco.odb build/$*/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_report.tcl flow/common/eco_report.tcl $(wildcard flow/$*/eco.tcl) \
 	    flow/$*/cts.tcl flow/route_layers.tcl scripts/flow/hold_classes.tcl \
-	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/eco.tcl
+	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) \
+	    -- sh -c 'for round in $$(seq 1 $(eco_rounds_$*)); do ECO_ROUNDS=$(eco_rounds_$*) ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; done'
 
 # Fill, final database, extraction, netlist and GDS
 %-finish: %-eco FORCE

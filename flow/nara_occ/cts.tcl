@@ -461,9 +461,10 @@ proc build_clock_tree {} {
 # TT, and a hole fill leaf of 9 registers over 50 um half-perimeter 64.2 ps, against the limit of 60 ps; tap
 # clktap_gate6 drove a clock gate 133 um from the rest of its gates at 99 ps (run r10e). A first version put a
 # buffer level below each wide net instead, and took the pose CDC's gated branch, split twice, 30 ps past the
-# latest register.
-set split_hpwl_um 42.0
-set split_group_um 26.0
+# latest register. With the split above 42 um, one hole fill leaf of 9 registers over 33.5 um from a BUFx16f still
+# read 61.4 ps at TT after routing (release run r12), so nets over 28 um are split now.
+set split_hpwl_um 28.0
+set split_group_um 24.0
 set split_max_groups 8
 
 proc points_hpwl {points} {

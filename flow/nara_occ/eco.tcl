@@ -345,9 +345,9 @@ proc clock_eco {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     puts "eco: clock before the change\n[clock_report]"
     global split_clock_nets
-    global build
+    global build eco_name
     if {$split_clock_nets} {
-        plan_clock_splits $build/5_2_eco.splits
+        plan_clock_splits $build/$eco_name.splits
     }
     speed_late_branches 8
     delay_early_branches 8
