@@ -213,7 +213,7 @@ if {$hold_before < $eco_hold_trigger} {
 # The router left a few long wires that global routing had estimated under the limit (run r10a: five pins, the
 # worst 0.364 ns against 0.32 ns on a 196 um net).
 proc sharpen_slow_edges {hold_room} {
-    global build
+    global build eco_name
     set drivers {}
     report_check_types -max_slew -violators -no_line_splits > $build/reports/${eco_name}_slew.rpt
     set channel [open $build/reports/${eco_name}_slew.rpt r]
@@ -248,7 +248,7 @@ sharpen_slow_edges $eco_hold_room
 # List a repeater for each net whose loads are still over the slew limit, halfway between driver and loads
 # After its SLVT swap, run r10c's worst net (196 um from a BUFx3) still read 0.353 ns.
 proc plan_repeaters {cell} {
-    global build
+    global build eco_name
     report_check_types -max_slew -violators -no_line_splits > $build/reports/${eco_name}_slew_left.rpt
     set channel [open $build/reports/${eco_name}_slew_left.rpt r]
     set report [read $channel]
