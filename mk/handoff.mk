@@ -11,8 +11,9 @@ HANDOFF_INPUTS := build/nara_occ/6_final.odb build/nara_occ/6_final.spef build/n
 .PHONY: handoff check-handoff
 handoff: $(HANDOFF_DEPS) FORCE
 	$(RUN) nara_occ handoff build/handoff/MANIFEST $(HANDOFF_INPUTS) scripts/flow/handoff.sh \
-	    flow/nara_occ/handoff.tcl flow/nara_occ/handoff.func.sdc flow/nara_occ/handoff.shift.sdc \
-	    constraints/nara_occ.func.sdc constraints/nara_occ.shift.sdc $(COMMON) flow/nara_occ/config.tcl \
+	    flow/nara_occ/handoff.tcl flow/nara_occ/handoff_model.tcl flow/nara_occ/handoff.func.sdc \
+	    flow/nara_occ/handoff.shift.sdc constraints/nara_occ.func.sdc constraints/nara_occ.shift.sdc $(COMMON) \
+	    flow/nara_occ/config.tcl \
 	    -- scripts/flow/handoff.sh "$(HANDOFF_RUN)"
 
 # Views against the routed layout and flat timing; HANDOFF_EDIT names a script that breaks a copy of a view

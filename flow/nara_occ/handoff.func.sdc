@@ -20,7 +20,8 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # On-chip variation
-# The timing views carry no derate, so their arcs are derated here like any cell.
+# The timing views are written for these derates. Their clock-to-output arcs are derated here like any cell,
+# and their setup and hold arcs, which a derate does not reach, already hold the derates' share.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -1,4 +1,4 @@
-# Top hand-off views
+# Top hand-off constraints and abstract
 
 source flow/common/open.tcl
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
@@ -6,7 +6,7 @@ set out build/handoff
 file mkdir $out
 
 # Read the routed top with its extracted wires and the mode's constraints without drivers
-# write_timing_model would fold an input driver into every arc, and it leaves out every timing derate.
+# The timing views take an ideal edge at the clock pin, so the reference arrivals are counted the same way.
 set ::timing_view 1
 set ::clock_tree_built 1
 read_db $build/6_final.odb
@@ -25,105 +25,6 @@ proc reference_arrival {clock} {
     }
     error "no reference register was chosen for $clock"
 }
-
-# Write the timing model, named by mode where it is not the functional one
-set lib_name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
-write_timing_model -library_name $lib_name -cell_name $level $out/$lib_name.lib
-
-# Make the supplies power and ground pins
-# The writer lists VDD and VSS as signal inputs, which a netlist tool would expect to be driven.
-set channel [open $out/$lib_name.lib]
-set text [read $channel]
-close $channel
-regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts
-set supplies 0
-incr supplies [regsub {\n(\s*nom_voltage[^\n]*\n)} $text "\n\\1  voltage_map(VDD, $volts);\n  voltage_map(VSS, 0.0);\n" text]
-foreach {pin type} {VDD primary_power VSS primary_ground} {
-    incr supplies [regsub "pin\\(\"$pin\"\\) \\{\\s*direction : input;\\s*capacitance : \[0.\]+;\\s*\\}" $text \
-                       "pg_pin(\"$pin\") {\n      voltage_name : $pin;\n      pg_type : $type;\n    }" text]
-}
-if {$supplies != 3} {
-    error "the supply pins of $lib_name.lib were not found as written"
-}
-
-# Measure what the derates take from each input's setup and hold slack
-# write_timing_model times the arcs without the derates, which would leave every input's setup and hold arc
-# optimistic by 5% of the macro's clock tree and data path. Each input's arcs are raised by the slack that the
-# derates take, less the change in the arrival at the register that its budget counts from.
-proc input_slacks {} {
-    set arrivals [dict create]
-    foreach clock {clk ring_clk} {
-        lassign [reference_arrival $clock] pin early late
-        dict set arrivals $clock [list $early $late]
-    }
-    set slacks [dict create]
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name in {clk ring_clk rst_n ring_rst_n}} {
-            continue
-        }
-        dict set slacks $name [list [get_property $port slack_max] [get_property $port slack_min]]
-    }
-    return [list $arrivals $slacks]
-}
-lassign [input_slacks] derated_arrivals derated_slacks
-foreach type {-cell_delay -net_delay} {
-    set_timing_derate -early 1.0 $type
-    set_timing_derate -late 1.0 $type
-}
-lassign [input_slacks] plain_arrivals plain_slacks
-foreach type {-cell_delay -net_delay} {
-    set_timing_derate -early 0.95 $type
-    set_timing_derate -late 1.05 $type
-}
-set corrections [dict create]
-dict for {name slacks} $derated_slacks {
-    set clock [expr {[regexp {^(ring_|scan_in\[19\])} $name] ? "ring_clk" : "clk"}]
-    lassign [dict get $plain_arrivals $clock] early_plain late_plain
-    lassign [dict get $derated_arrivals $clock] early_derated late_derated
-    lassign $slacks setup_derated hold_derated
-    lassign [dict get $plain_slacks $name] setup_plain hold_plain
-    set setup 0.0
-    set hold 0.0
-    if {[string is double -strict $setup_derated] && abs($setup_derated) < 1e6} {
-        set setup [expr {$setup_plain - $setup_derated + $late_plain - $late_derated}]
-    }
-    if {[string is double -strict $hold_derated] && abs($hold_derated) < 1e6} {
-        set hold [expr {$hold_plain - $hold_derated - ($early_plain - $early_derated)}]
-    }
-    dict set corrections $name [list $setup $hold]
-}
-
-# Raise the input arcs by their corrections
-set lines {}
-set pin ""
-set check ""
-set raised 0
-foreach line [split $text "\n"] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set check ""
-    } elseif {[regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check]} {
-    } elseif {[regexp {timing_type :} $line]} {
-        set check ""
-    } elseif {$check ne "" && [dict exists $corrections $pin] && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
-        set offset [lindex [dict get $corrections $pin] [expr {$check eq "setup" ? 0 : 1}]]
-        set line [format "%s%.5f%s" $head [expr {$value + $offset}] $tail]
-        incr raised
-    }
-    lappend lines $line
-}
-set text [join $lines "\n"]
-set largest 0.0
-dict for {name values} $corrections {
-    foreach value $values {
-        set largest [expr {max($largest, abs($value))}]
-    }
-}
-puts [format "Raised %d input constraint values by the derates' share, at most %.1f ps" $raised $largest]
-set channel [open $out/$lib_name.lib w]
-puts -nonewline $channel $text
-close $channel
-puts "Wrote $out/$lib_name.lib"
 
 # Write the boundary constraints of this mode and corner
 # Each budget counts from the mean clock arrival at the macro's registers. The views carry the insertion delay

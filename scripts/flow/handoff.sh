@@ -6,15 +6,20 @@ out=build/handoff
 tile=build/occ_tile
 top=build/nara_occ
 openroad=${OPENROAD:-openroad -no_init -exit}
+sta="sta -threads ${THREADS:-4} -no_init -exit"
 
 rm -rf $out
 mkdir -p $out
 
-# Write the timing models and boundary constraints, one session for each mode and corner
+# Write the boundary constraints and the abstract, then the timing model from flat timing
+# Each corner gets sessions of its own, because a session with several corners loaded gives a fast view slow
+# delays.
 for mode in func shift; do
     for corner in SS TT FF; do
-        echo "handoff: $mode $corner"
+        echo "handoff: $mode $corner constraints"
         LEVEL=nara_occ MODE=$mode CORNER=$corner RUN_NAME=$run_name $openroad flow/nara_occ/handoff.tcl
+        echo "handoff: $mode $corner timing view"
+        MODE=$mode CORNER=$corner $sta flow/nara_occ/handoff_model.tcl
     done
 done
 
