@@ -7,9 +7,9 @@ reset, configure and test the macro, and what the views that you receive rest on
 register map are in the Nara-OCC specification, and the ports' timing and handshakes in the Nara-OCC
 interface.
 
-This is release 1.0. The macro is not signed off: the tiles are, the top has two near misses and the views'
-timing one open item (see Open items). Every figure below comes from run r12, the release run (one
-``make signoff`` from a clean checkout), unless it names another run.
+This is release 1.0. The macro is not signed off: the tiles are, and the top has two near misses (see Open
+items). Every figure below comes from run r12, the release run (one ``make signoff`` from a clean checkout),
+unless it names another run.
 
 Views
 -----
@@ -161,11 +161,10 @@ Clocks
 ------
 
 ``clk`` (943 ps, 1.06 GHz) enters at the south-west corner, and ``ring_clk`` (5 ns, asynchronous to
-``clk``) on the west edge. The macro contains its own clock trees. The timing views carry the insertion
-delay in their arcs: a clock-to-output arc runs from the clock pin through the tree to the port, and a setup
-or hold arc at an input is measured at the clock pin. Add no latency to the macro's clock pins. To meet the
-budgets as they are counted, your registers at the macro's ports should see their clock about one mean
-insertion delay after the macro's clock pin.
+``clk``) on the west edge. The macro contains its own clock trees, and the timing views carry their insertion
+delay (see Timing views), so add no latency to the macro's clock pins. To meet the budgets as they are
+counted, your registers at the macro's ports should see their clock about one mean insertion delay after the
+macro's clock pin.
 
 .. list-table:: Insertion delay from the clock pin, run r12
    :header-rows: 1
@@ -278,55 +277,84 @@ macro at the scan pins and at ``scan_en``.
 Timing views
 ------------
 
-Each Liberty view was written by OpenROAD's ``write_timing_model`` in a session with one corner and the
-routed, extracted top, which uses the tiles' own views. The views were written without an input driver, so
-their arcs take an ideal input transition. The tool leaves out on-chip variation, so the session measures
-each input's setup and hold slack with and without the 5% derate and raises that input's arcs by the
-difference. The clock-to-output arcs carry no derate, and the boundary SDC derates them by 5% like any cell.
-A view has one delay per arc, so its clock-to-output delay serves both setup and hold. Take setup from the
-SS view and hold from the FF view.
+Each Liberty view is written by OpenSTA's ``write_timing_model`` on the flat macro, which is the top's and
+the tile's netlists with all eight tile copies and both levels' parasitics, under the boundary SDC of the
+view's mode and corner. Every view has a session of its own. Paths into and out of the tiles, the scan chains included,
+are therefore timed as in flat timing. The views were written without an input driver, so their arcs take an
+ideal input transition.
 
-``make check-handoff`` compares every port's worst setup and hold slack of each view with flat timing of the
-top, its tiles' netlists and both levels' parasitics, under the same boundary SDC, at SS and FF in both
-modes. The tolerance is 10 ps. ``rst_n`` and ``ring_rst_n`` are not compared, because their maximum delay
-ignores clock latency, which the views' arcs contain.
+The clock insertion delay is carried inside the arcs. A clock-to-output arc runs from the clock pin through
+the clock trees of both levels and the register to the port, and a setup or hold arc at an input is measured
+at the clock pin. The ``min_clock_tree_path`` and ``max_clock_tree_path`` groups of ``clk`` and ``ring_clk``
+give the range of the insertion delay to the registers of both levels (rising edge, ``clk`` 483.0 to
+575.8 ps at SS and 309.9 to 384.9 ps at FF).
 
-.. list-table:: Views against flat timing, functional mode, run r12
+.. list-table:: Arcs of a timing view
    :header-rows: 1
 
-   * - Ports
+   * - Arc
+     - Group
+     - Value at the view's corner
+   * - setup at an input
+     - ``setup_rising`` from its clock
+     - flat setup requirement at the clock pin, raised by the slack that the derates take from the input
+   * - hold at an input
+     - ``hold_rising`` from its clock
+     - flat hold requirement at the clock pin, raised by the slack that the derates take from the input
+   * - latest clock-to-output
+     - ``rising_edge`` from its clock
+     - flat latest arrival with the late derate, divided by 1.05
+   * - earliest clock-to-output
+     - ``rising_edge`` from its clock, with ``sdf_cond : "hold"``
+     - flat earliest arrival with the early derate, divided by 0.95
+
+Both clock-to-output groups of an output are unconditional, so a timer takes the larger arc for maximum
+delay and the smaller for minimum delay. The earliest group carries an ``sdf_cond`` label and no ``when``,
+because OpenSTA merges two groups that differ only in their tables and would then time hold on the latest
+arc. Each clock-to-output table keeps the slope of the output's driver over the load and gives the flat
+arrival at the boundary SDC's load of 4 fF.
+
+The tool leaves out on-chip variation, and the boundary SDC derates the views' clock-to-output arcs by 0.95
+and 1.05 like any cell, which is why those tables are divided by the derates. A derate does not reach a
+setup or hold arc, so those arcs already contain the derates' share. Time the views with the boundary SDC's
+derates, because any other derate moves them away from flat timing by the difference. Take setup from the SS
+view and hold from the FF view.
+
+``make check-handoff`` links each view as one instance and compares every port's worst setup and hold slack
+under the boundary SDC with flat timing of the same netlists and parasitics under the same SDC, at SS and FF
+in both modes. The tolerance is 10 ps. ``rst_n`` and ``ring_rst_n`` are not compared, because their maximum
+delay ignores clock latency, which the views' arcs contain. The TT views are written the same way but are not
+compared.
+
+.. list-table:: Views against flat timing, view minus flat over 281 ports
+   :header-rows: 1
+
+   * - Mode
      - Corner
-     - Setup, view minus flat
-     - Hold, view minus flat
-   * - inputs to the top's registers
-     - SS, FF
-     - 0 to +0.1 ps
-     - 0 ps
-   * - outputs
+     - Setup
+     - Hold
+   * - functional
      - SS
-     - -12.4 to 0 ps
-     - 0 to +80.8 ps
-   * - outputs
+     - -2.2 to +0.1 ps
+     - 0 to +1.6 ps
+   * - functional
      - FF
-     - -5.6 to 0 ps
-     - 0 to +46.2 ps
-   * - scan ports, which reach the tiles
+     - -0.9 to 0 ps
+     - 0 to +0.9 ps
+   * - shift
      - SS
-     - -147.7 to +31.5 ps
-     - up to +181.5 ps
-   * - scan ports, which reach the tiles
+     - -2.2 to 0 ps
+     - 0 to +1.6 ps
+   * - shift
      - FF
-     - -108.3 to +16.1 ps
-     - up to +113.9 ps
+     - -0.9 to 0 ps
+     - 0 to +0.9 ps
 
-A positive difference means that the view is optimistic. The outputs' hold is optimistic because one delay
-serves both checks. The scan ports and ``scan_en`` reach the tiles, which the top's views see only through
-the tiles' own views, and those carry no derate either. In shift, ``scan_en`` is 156.2 ps optimistic for setup
-at FF.
-
-Flat timing under the boundary SDC finds a setup miss at ``scan_out[8]`` at SS (-6.8 ps; the view shows
--40.1 ps) and a hold miss at ``src_tready`` at FF in both modes (-3.7 ps), which the view hides. Until the views
-are corrected, time the outputs, the scan ports and ``scan_en`` flat with the netlists and SPEF.
+The figures come from ``make check-handoff`` on the views that ``make handoff`` wrote from run r12's
+databases, and that check passes. A positive difference means that the view is optimistic. The largest
+differences are at ``ring_out_data[29]``. Flat timing under the boundary SDC, and each view with it, finds a
+setup miss at ``scan_out[8]`` in the functional mode at SS (-6.8 ps flat, -7.7 ps in the view) and a hold
+miss at ``src_tready`` at FF in both modes (-3.7 ps flat, -3.4 ps in the view).
 
 What rests on estimates
 -----------------------
@@ -354,9 +382,6 @@ Each of these stands in signoff/pending or the README with its figure.
        levels reads the same
    * - clock slew at TT
      - 61.4 ps against 60 ps at the 8 registers of one hole fill leaf
-   * - timing views against flat timing
-     - inputs within 0.1 ps; outputs' hold up to 80.8 ps and the tiles' scan ports up to 181.5 ps optimistic
-       (see Timing views)
    * - the boundary, flat under the boundary SDC
      - setup -6.8 ps at ``scan_out[8]`` at SS, hold -3.7 ps at ``src_tready`` at FF
    * - SRAM layout
