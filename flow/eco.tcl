@@ -17,6 +17,7 @@ set eco_delay_cells 0
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_repeater_cell BUFx4_ASAP7_75t_L
 set eco_delay_margin 2
+set eco_port_delay_margin 2
 # A BUFx2 of RVT adds about 12 ps at FF and 25 ps at SS
 set eco_delay_step_ps 10.0
 set eco_setup_step_ps 30.0
@@ -301,15 +302,24 @@ if {$eco_delay_cells} {
     # Read the path ends first and the setup slacks after, since a slack query can free the path ends
     set endpoints {}
     foreach corner $corners {
-        foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $eco_delay_margin \
+        foreach path_end [find_timing_paths -path_delay min -corner $corner \
+                              -slack_max [expr {max($eco_delay_margin, $eco_port_delay_margin)}] \
                               -group_path_count 1000 -endpoint_path_count 1] {
-            dict set endpoints [get_full_name [get_property $path_end endpoint]] 1
+            set start [get_full_name [get_property $path_end startpoint]]
+            set margin [expr {[string first / $start] < 0 ? $eco_port_delay_margin : $eco_delay_margin}]
+            if {[get_property $path_end slack] >= $margin} {
+                continue
+            }
+            set name [get_full_name [get_property $path_end endpoint]]
+            if {![dict exists $endpoints $name] || [dict get $endpoints $name] < $margin} {
+                dict set endpoints $name $margin
+            }
         }
     }
     # A miss deeper than one cell gets a chain, one cell for each eco_delay_step_ps that it lacks (run r11's
     # ring node endpoint was 21 ps short at FF), where setup has eco_setup_step_ps for each
     set cells 0
-    foreach name [dict keys $endpoints] {
+    dict for {name margin} $endpoints {
         set pin [get_pins $name]
         if {[get_property $pin direction] ne "input" || [string first / $name] < 0} {
             continue
@@ -318,7 +328,7 @@ if {$eco_delay_cells} {
         set setup [get_property $pin slack_max]
         set count 1
         if {[string is double -strict $hold]} {
-            set count [expr {max(1, min($eco_delay_chain_max, int(ceil(($eco_delay_margin - $hold) / $eco_delay_step_ps))))}]
+            set count [expr {max(1, min($eco_delay_chain_max, int(ceil(($margin - $hold) / $eco_delay_step_ps))))}]
         }
         if {[string is double -strict $setup]} {
             while {$count > 1 && $setup < $eco_setup_room + ($count - 1) * $eco_setup_step_ps} {

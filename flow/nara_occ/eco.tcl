@@ -32,6 +32,10 @@ set eco_hold_trigger $eco_hold_margin
 # port budgets from the changed tree and extracts the new routes, and in run r11 five endpoints that had kept
 # 2 ps or more after the swaps (three cull port inputs and two SRAM inputs) read -0.7 to -0.3 ps at FF there
 set eco_delay_margin 4
+# Paths from input ports get theirs under 14 ps. Their budgets count from the register nearest the mean clock
+# arrival, which flat timing of both levels finds among the tiles' registers, 7.5 ps earlier at FF than the
+# top's own (probe r13p: cull_req_depth[11] +4.0 ps at FF here, -3.5 ps flat).
+set eco_port_delay_margin 14
 
 # Give the mean latency at SS, in ps, of every register of the core clock, by pin
 proc register_latencies {} {
