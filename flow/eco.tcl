@@ -305,8 +305,8 @@ if {$eco_delay_cells} {
         foreach path_end [find_timing_paths -path_delay min -corner $corner \
                               -slack_max [expr {max($eco_delay_margin, $eco_port_delay_margin)}] \
                               -group_path_count 1000 -endpoint_path_count 1] {
-            set start [get_full_name [get_property $path_end startpoint]]
-            set margin [expr {[string first / $start] < 0 ? $eco_port_delay_margin : $eco_delay_margin}]
+            set launch [get_full_name [get_property $path_end startpoint]]
+            set margin [expr {[string first / $launch] < 0 ? $eco_port_delay_margin : $eco_delay_margin}]
             if {[get_property $path_end slack] >= $margin} {
                 continue
             }
