@@ -416,6 +416,41 @@ the run reaches the stage that measures them.
      - 30,595
      - -
      - r12
+   * - r13p
+     - nara_occ
+     - probe: the tree stage's 28 um split and two ECO rounds on r12's placement, finish, whole sign-off run
+       (fails only on two stale pending rows), clock tree and flat timing checks (flat hold -3.5 ps at the cull
+       port inputs)
+     - +5.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r13
+   * - r13
+     - occ_tile
+     - release run: ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - -
+     - r13
+   * - r13
+     - nara_occ
+     - release run: ``make signoff`` from a clean checkout, SIGNOFF PASS, every own check passes
+     - +5.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r13
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

@@ -3,19 +3,19 @@ nara_occ,bench_evictions,4405
 nara_occ,bench_frame_start_ns,431
 nara_occ,bench_grid_valid_ns,9187
 nara_occ,bench_warp_cycles,8231
-nara_occ,cell_area_um2,6067.53
+nara_occ,cell_area_um2,6104.86
 nara_occ,core_area_um2,90256
 nara_occ,die_area_um2,91560.1
 nara_occ,excepted_endpoints,3574
 nara_occ,exceptions,13
-nara_occ,hold_slack_ns,-0.000431
+nara_occ,hold_slack_ns,0.004054
 nara_occ,max_delays_ns,10.943
 nara_occ,period_ns,0.943
-nara_occ,power_mw,223.447
-nara_occ,setup_slack_ns,0.000727
+nara_occ,power_mw,223.654
+nara_occ,setup_slack_ns,0.005376
 nara_occ,synth_cells,30595
 nara_occ,timed_endpoints,41681
-nara_occ,wire_length_um,468631
+nara_occ,wire_length_um,466726
 occ_tile,bench_evictions,4405
 occ_tile,bench_frame_start_ns,431
 occ_tile,bench_grid_valid_ns,9187

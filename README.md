@@ -6,35 +6,36 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r12_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
+<img src="runs/img/r13_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: release 1.0, not signed off.** Every figure below comes from run r12, one `make signoff` from a clean
-checkout with an empty build folder, whose layouts are those of the flow at commit `fb8b601` (see runs/r12_release.rst),
-unless the table names another run. The lane tile `occ_tile` is signed off (SIGNOFF PASS). The top `nara_occ`
-reads SIGNOFF OPEN: 28 checks pass, including DRC, LVS, the static drop, electrical, crossings and levels, and two
-stay open by less than 2 ps, hold at FF (-0.43 ps at two SRAM inputs) and clock slew at TT (61.4 ps against 60 ps
-at 8 registers of one hole fill leaf). Each miss is in `signoff/pending`.
+**Status: release 1.1, signed off at both levels.** Every figure below comes from run r13, one `make signoff`
+from a clean checkout with an empty build folder, whose stages all ran the scripts of commit `8746bf0` (see
+runs/r13_release.rst), unless the table names another run. Both `occ_tile` and `nara_occ` read SIGNOFF PASS, and
+every check of the project passes on that run's databases: flat timing of both levels, the clock tree through both
+levels, scan shift, SLVT share, register placement, the four-state reset simulation and the hand-off views.
+@RELEASE_BARS@
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r12 |
-| Core clock at SS, top | the same | setup +0.7 ps; hold at FF -0.43 ps at two SRAM inputs (open), at SS +13.6 ps, at TT +10.1 ps, extracted | r12 |
-| Core clock, flat through both levels | the same | func: setup at SS +0.7 ps, hold at FF -0.4 ps (the same two SRAM inputs); shift: setup +4,426 ps, hold -0.4 ps (FLAT_TIMING FAIL) | r12 |
-| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | r12, bench `+test=workload` |
-| Evictions, workload | reported (DR-14) | 4,405 with 12 entries | r12, bench `+test=workload` |
-| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r12 |
-| Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,595 after synthesis, 41,589 in the routed top, tiles excluded | r12 |
-| Outline at RTL freeze | tile at most 6,929 um2, top at most 91,561 um2 | 6,928.4 um2, 91,560.1 um2 | r12 |
-| Clock insertion delay | at most 595 ps from the corner pin | 572.1 ps over 34,624 flops of both levels, routed and extracted | r12 |
-| Clock skew | at most 100 ps | 89.1 ps over the same flops (CLOCK_TREE PASS) | r12 |
-| Clock slew | at most 60 ps at TT | 61.4 ps at 8 of 7,521 top clock pins, one hole fill leaf (open) | r12 |
-| SLVT share | at most 28% of cells per level | tile 0.35%, top 0.53% | r12 |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 1.91% VDD (tiles), 2.32% VSS (build bank 2's clock taps) | r12 |
-| Power over the workload's warp | reported | tile 10.6 mW; top with its eight tiles 223.4 mW: the tiles 84.9 mW, the twelve SRAMs 126.6 mW (an estimate: their typical Liberty views' power plus the specification's 5 or 7 mW each), the top's own cells 11.9 mW | r12 |
-| Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r12, r07e |
-| Scan shift | every chain flushes | top: 20 chains (16 through the tiles, whose 2 chains have 1,761 flops each), 64 pattern bits each, in place; tile alone the same | r12 |
-| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r12 |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` SIGNOFF OPEN (28 passed; open: slack, clocks) | r12 |
+| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r13 |
+| Core clock at SS, top | the same | setup +5.4 ps; hold at FF +4.1 ps, at SS +16.5 ps, at TT +9.8 ps, extracted | r13 |
+| Core clock, flat through both levels | the same | func: setup at SS +5.4 ps, hold at FF +4.1 ps; shift: setup +4,429.5 ps, hold +4.1 ps (FLAT_TIMING PASS) | r13 |
+| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | r13, bench `+test=workload` |
+| Evictions, workload | reported (DR-14) | 4,405 with 12 entries | r13, bench `+test=workload` |
+| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r13 |
+| Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,595 after synthesis, 41,911 in the routed top, tiles excluded | r13 |
+| Outline at RTL freeze | tile at most 6,929 um2, top at most 91,561 um2 | 6,928.4 um2, 91,560.1 um2 | r13 |
+| Clock insertion delay | at most 595 ps from the corner pin | 576.1 ps over 34,624 flops of both levels, routed and extracted | r13 |
+| Clock skew | at most 100 ps | 94.7 ps over the same flops (CLOCK_TREE PASS) | r13 |
+| Clock slew | at most 60 ps at TT | top 31.3 ps, tile 50.3 ps, no pin over | r13 |
+| SLVT share | at most 28% of cells per level | tile 0.35%, top 0.45% | r13 |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 1.91% VDD (tiles), 2.32% VSS (build bank 2's clock taps) | r13 |
+| Power over the workload's warp | reported | tile 10.6 mW; top with its eight tiles 223.7 mW: the tiles 84.9 mW, the twelve SRAMs 126.6 mW (an estimate: their typical Liberty views' power plus the specification's 5 or 7 mW each), the top's own cells 12.1 mW | r13 |
+| Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r13, r07e |
+| Scan shift | every chain flushes | top: 20 chains (16 through the tiles, whose 2 chains have 1,761 flops each), 64 pattern bits each, in place; tile alone the same | r13 |
+| Hand-off views | views match the layout; timing within a stated tolerance of flat timing | @HANDOFF_ROW@ | r13 |
+| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r13 |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` SIGNOFF PASS (30 passed) | r13 |
 
 ## What is closed and what is open
 
@@ -42,33 +43,34 @@ Closed: the specification and the reference model, the RTL of both levels (froze
 r06d named in their commits), the bench (nine runs, which check the RTL's assertions on the crossbar's credits and
 FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds),
 coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels to
-GDS with an ECO stage after routing, and `make signoff` in one run from a clean checkout (r12). The tile is signed
-off. The top passes 28 of the sign-off command's checks, DRC, LVS, the static drop, electrical, crossings and levels
-among them, its setup (+0.7 ps at SS) and the clock tree check through both levels. The tile's lane registers move within their
-two-row limit, and the register check fails when the bound is taken away. The hand-off views build with
-`make handoff` and are checked by `make check-handoff` (see doc/integration.rst).
+GDS with an ECO stage of two rounds after routing, and `make signoff` in one run from a clean checkout (r13). Both
+levels are signed off, and the project's own checks pass on the same databases. The tile's lane registers move
+within their two-row limit, and the register check fails when the bound is taken away. The hand-off views build
+with `make handoff` and pass `make check-handoff` (see doc/integration.rst).
 
-Open, each with its figure in `signoff/pending`:
-- hold at FF at two SRAM inputs of the top, -0.43 ps and -0.33 ps, which the ECO's own session read above its
-  4 ps trigger for a delay cell; flat timing through both levels misses by the same. A second round of the ECO
-  on r12's database closed it in a probe (r12b: hold +4.5 ps, setup +5.2 ps), which the flow does not run yet;
-- clock slew at TT at one hole fill leaf, 61.4 ps against 60 ps at 8 registers (132.8 ps at 43 pins in r10e);
-- the hand-off check's timing comparison: the views match the layout, but each output's one arc makes its hold up
-  to 80.8 ps optimistic at SS and 46.2 ps at FF, and the scan ports differ by up to 181.5 ps (run r12);
+Open or thin:
 - the SRAMs' timing and power rest on the platform's typical-only views and the specification's figures, so
-  every SRAM path, the power and the drop are estimates.
+  every SRAM path, the power and the drop are estimates, and LVS compares the SRAMs by their LEF pins;
+- skew through both levels keeps 5.3 ps to its limit, and hold at FF 4.1 ps, less than the 10 ps margin that
+  the closure aimed at;
+@BOUNDARY@
+- the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench or
+  in CI, since the design check forbids binds.
 
 The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
 workload 8,231 cycles.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It holds the RTL, bench, constraints and flow with which run r12 built
-and judged both levels (the layouts are those of the flow at `fb8b601`), the run's record (runs/r12_release.rst),
-the integration notes (doc/integration.rst) and the hand-off views' scripts. The views themselves are built, not
-committed: `make handoff` writes GDS, LEF, Liberty of both modes at SS, TT and FF, the boundary SDC, the netlists
-and the SPEF of both levels into `build/handoff/` from the routed databases. The tile is signed off; the top is
-not (two near misses above, and the hand-off check's timing comparison), so the release is not signed off.
+Release 1.1 is the commit tagged `v1.1`. It holds the RTL, bench, constraints and flow with which run r13 built
+and judged both levels, the run's record (runs/r13_release.rst), the integration notes (doc/integration.rst)
+and the hand-off views' scripts. The views themselves are built, not committed: `make handoff` writes GDS, LEF,
+Liberty of both modes at SS, TT and FF, the boundary SDC, the netlists and the SPEF of both levels into
+`build/handoff/` from the routed databases. Both levels are signed off.
+
+Release 1.0 (tag `v1.0`, run r12, runs/r12_release.rst) had the same RTL. Its top was not signed off: hold at FF
+missed by 0.43 ps at two SRAM inputs and clock slew at TT by 1.4 ps at one hole fill leaf, and its hand-off views
+gave each output one arc for setup and hold.
 
 ## RTL freeze
 
@@ -94,7 +96,7 @@ scan check, and the scan shift simulation of both levels. It ends with a line `N
 
 `make signoff` builds both levels to GDS from the checkout, runs `signoff run` on each level, the tile first,
 then the project's own checks on the routed databases, and last writes and checks the hand-off views. It runs
-outside CI: about 3.5 hours on 7 threads (run r12).
+outside CI: about 3.5 hours on 7 threads (runs r12, r13).
 
 | Command | Result |
 |---|---|
