@@ -7,9 +7,8 @@ reset, configure and test the macro, and what the views that you receive rest on
 register map are in the Nara-OCC specification, and the ports' timing and handshakes in the Nara-OCC
 interface.
 
-This is release 1.0. The macro is not signed off: the tiles are, and the top has two near misses (see Open
-items). Every figure below comes from run r12, the release run (one ``make signoff`` from a clean checkout),
-unless it names another run.
+This is release 1.1. Both levels of the macro are signed off. Every figure below comes from run r13, the
+release run (one ``make signoff`` from a clean checkout), unless it names another run.
 
 Views
 -----
@@ -69,7 +68,7 @@ The macro routes on M1 to M7 and its LEF obstructs those layers over the whole o
 only under its horizontal supply straps (1.6 um wide, 2 um in the SRAM band from y 252 to 298 um), and
 M9 carries the supply pins. Leave M9 over the macro to the supply straps and bumps.
 
-.. list-table:: Pins, run r12
+.. list-table:: Pins, run r13
    :header-rows: 1
 
    * - Interface
@@ -130,19 +129,19 @@ x 26.68 + 40i um and y 20 + 40j um and ``VSS`` bumps at x 43.08 + 40i um and y 4
 strap beneath it at three points 6 um apart. That feeds every other strap of each net (7 of 15). If your
 bumps sit elsewhere, the drop inside the macro changes.
 
-.. list-table:: Power and drop, at TT, run r12
+.. list-table:: Power and drop, at TT, run r13
    :header-rows: 1
 
    * - Figure
      - Value
    * - power of the macro over the warp of one eye (beat 0 to ``cull_grid_valid``, 431 to 9,187 ns)
-     - 223.4 mW, about 319 mA at 0.70 V
+     - 223.7 mW, about 320 mA at 0.70 V
    * - of which the eight tiles
      - 84.9 mW (10.6 mW each, from the tile's own run over the same window)
    * - of which the twelve SRAMs
      - 126.6 mW, an estimate (see below)
    * - of which the top's own cells
-     - 11.9 mW
+     - 12.1 mW
    * - static drop in the top, its share 2.6% of each rail
      - 1.91% on ``VDD`` at the tiles, 2.32% on ``VSS`` at build bank 2's clock taps
    * - static drop in a tile, its share 0.4%
@@ -155,7 +154,7 @@ out. Each SRAM's power is the platform Liberty's own plus the specification's 5 
 bank), which the sign-off configuration adds to each instance. The platform's SRAM views already carry an
 internal power of their own, so the SRAM power is an estimate, and probably a high one. Over each tile the top
 has a grid of its own, M6 and M7 at 10.8 um, which the drop analysis showed to carry the tiles' current best
-(runs r11 and r12).
+(runs r11 to r13).
 
 Clocks
 ------
@@ -166,7 +165,7 @@ delay (see Timing views), so add no latency to the macro's clock pins. To meet t
 counted, your registers at the macro's ports should see their clock about one mean insertion delay after the
 macro's clock pin.
 
-.. list-table:: Insertion delay from the clock pin, run r12
+.. list-table:: Insertion delay from the clock pin, run r13
    :header-rows: 1
 
    * - Clock and registers
@@ -174,21 +173,21 @@ macro's clock pin.
      - TT
      - FF
    * - ``clk``, the top's 6,448 registers (flow report, extracted)
-     - 501.9 to 568.9 ps, mean 542.5 ps
+     - 500.5 to 572.0 ps, mean 536.5 ps
      -
-     - 330.0 to 382.0 ps, mean 354.6 ps
+     - 319.2 to 388.6 ps, mean 349.3 ps
    * - ``clk``, all 34,624 flops of both levels (clock tree check)
-     - 483.0 to 572.1 ps
+     - 481.4 to 576.1 ps
      -
      -
    * - ``clk``, register the budgets count from, early and late
-     - 494.8, 574.8 ps
-     - 388.3, 447.8 ps
-     - 325.8, 375.5 ps
+     - 491.0, 566.6 ps
+     - 382.1, 442.7 ps
+     - 320.9, 369.8 ps
    * - ``ring_clk``, register the budgets count from, early and late
-     - 212.6, 249.3 ps
-     - 163.3, 189.8 ps
-     - 134.6, 156.0 ps
+     - 213.6, 250.4 ps
+     - 163.4, 191.4 ps
+     - 135.3, 157.0 ps
 
 The early and late arrivals include the 5% on-chip variation. The boundary SDC of each corner puts them on
 the virtual clocks ``clk_registers`` and ``ring_clk_registers``, which stand for your registers. The
@@ -254,7 +253,7 @@ The macro has 20 scan chains, and every flop is on one of them. ``scan_en`` high
 and opens every clock gate. Shift runs at 100 MHz on both clocks, with 40% of the 10 ns cycle outside the
 macro at the scan pins and at ``scan_en``.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, run r13
    :header-rows: 1
 
    * - Chains
@@ -286,8 +285,8 @@ ideal input transition.
 The clock insertion delay is carried inside the arcs. A clock-to-output arc runs from the clock pin through
 the clock trees of both levels and the register to the port, and a setup or hold arc at an input is measured
 at the clock pin. The ``min_clock_tree_path`` and ``max_clock_tree_path`` groups of ``clk`` and ``ring_clk``
-give the range of the insertion delay to the registers of both levels (rising edge, ``clk`` 483.0 to
-575.8 ps at SS and 309.9 to 384.9 ps at FF).
+give the range of the insertion delay to the registers of both levels (rising edge, ``clk`` 481.4 to
+576.1 ps at SS and 301.9 to 391.6 ps at FF).
 
 .. list-table:: Arcs of a timing view
    :header-rows: 1
@@ -335,26 +334,32 @@ compared.
      - Hold
    * - functional
      - SS
-     - -2.2 to +0.1 ps
-     - 0 to +1.6 ps
+     - -2.0 to 0 ps
+     - 0 to +1.7 ps
    * - functional
      - FF
      - -0.9 to 0 ps
-     - 0 to +0.9 ps
+     - 0 to +0.8 ps
    * - shift
      - SS
-     - -2.2 to 0 ps
-     - 0 to +1.6 ps
+     - -2.0 to +0.1 ps
+     - 0 to +1.7 ps
    * - shift
      - FF
-     - -0.9 to 0 ps
-     - 0 to +0.9 ps
+     - -0.9 to +0.1 ps
+     - 0 to +0.8 ps
 
-The figures come from ``make check-handoff`` on the views that ``make handoff`` wrote from run r12's
+The figures come from ``make check-handoff`` on the views that ``make handoff`` wrote from run r13's
 databases, and that check passes. A positive difference means that the view is optimistic. The largest
-differences are at ``ring_out_data[29]``. Flat timing under the boundary SDC, and each view with it, finds a
-setup miss at ``scan_out[8]`` in the functional mode at SS (-6.8 ps flat, -7.7 ps in the view) and a hold
-miss at ``src_tready`` at FF in both modes (-3.7 ps flat, -3.4 ps in the view).
+differences are at ``ring_out_data[29]`` and ``cull_rsp_occluded``.
+
+Flat timing under the boundary SDC, and each view with it, finds one miss: hold at ``src_tready`` at FF in both
+modes, -10.1 ps flat and -9.9 ps in the view. The SDC times your capture register on the virtual clock
+``clk_registers``, whose hold check takes the reference register's late arrival (369.8 ps at FF), while
+``u_src_ingress/ready_q`` is launched from an early branch with the early derate (295.9 ps). Sign-off counts
+the same budget from the reference register's pin, where the common clock path is credited, and passes it. Give
+``src_tready`` 10 ps of hold on your side, or clock your capture register at least 10 ps before the mean
+insertion delay.
 
 What rests on estimates
 -----------------------
@@ -370,19 +375,14 @@ What rests on estimates
 Open items
 ----------
 
-Each of these stands in signoff/pending or the README with its figure.
+Each of these is listed in the README with its figure.
 
-.. list-table:: Open items, run r12
+.. list-table:: Open items, run r13
    :header-rows: 1
 
    * - Item
      - Figure
-   * - hold of the top at FF
-     - -0.43 ps at ``u_build_bank3``'s ``waddr_in[3]`` and -0.33 ps at ``u_cull_bank0``; flat timing through both
-       levels reads the same
-   * - clock slew at TT
-     - 61.4 ps against 60 ps at the 8 registers of one hole fill leaf
    * - the boundary, flat under the boundary SDC
-     - setup -6.8 ps at ``scan_out[8]`` at SS, hold -3.7 ps at ``src_tready`` at FF
+     - hold -10.1 ps at ``src_tready`` at FF (see Timing views)
    * - SRAM layout
      - to be supplied by you

@@ -160,10 +160,17 @@ comes from its SS view. A tile's earliest register comes 148.4 ps after its cloc
 the view's mean suggests, so each tile's pin is then delayed at its tap to at least 340 ps, which keeps its
 earliest register inside the top's spread (clock tree check of both levels, run r11b).
 
-Before balancing, each clock net that drives registers or gates and spans more than 42 um is split among
-copies of its driver on the same input, each over a group of at most 26 um. Global routing gives the clock
+Before balancing, each clock net that drives registers or gates and spans more than 28 um is split among
+copies of its driver on the same input, each over a group of at most 24 um. Global routing gives the clock
 layers only to nets that drive clock buffers, and a leaf routed on M2 to M4 over 100 um took its registers'
-clock edge to 132.8 ps at TT (run r10e; limit 60 ps).
+clock edge to 132.8 ps at TT (run r10e; limit 60 ps). With a 42 um threshold one leaf of 33.5 um still read
+61.4 ps (run r12); at 28 um the worst clock pin reads 31.3 ps (run r13).
+
+After routing, the ECO stage mends hold in two rounds, each timed on the extracted wires of the database that
+the round before wrote. A round swaps data path cells to RVT where setup allows, and puts delay cells ahead of
+endpoints that keep less than 4 ps at any corner. Paths from input ports get delay cells below 14 ps, because
+flat timing of both levels counts their budgets from a tile register 7.5 ps earlier at FF than the top's own
+reference (probe r13p).
 
 ``ring_clk`` (5 ns) serves only the ring node at the west end of the band. It crosses to ``clk`` only through the
 pose and status handshakes, whose data is held stable under a synchronized request.

@@ -33,7 +33,7 @@ levels, scan shift, SLVT share, register placement, the four-state reset simulat
 | Power over the workload's warp | reported | tile 10.6 mW; top with its eight tiles 223.7 mW: the tiles 84.9 mW, the twelve SRAMs 126.6 mW (an estimate: their typical Liberty views' power plus the specification's 5 or 7 mW each), the top's own cells 12.1 mW | r13 |
 | Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r13, r07e |
 | Scan shift | every chain flushes | top: 20 chains (16 through the tiles, whose 2 chains have 1,761 flops each), 64 pattern bits each, in place; tile alone the same | r13 |
-| Hand-off views | views match the layout; timing within a stated tolerance of flat timing | @HANDOFF_ROW@ | r13 |
+| Hand-off views | views match the layout; timing within a stated tolerance of flat timing | views PASS (outline, 287 pins, obstructions, GDS labels, netlist links with only the SRAMs unresolved); every port's setup and hold slack within 2.0 ps of flat timing at SS and FF in both modes (tolerance 10 ps, HANDOFF PASS) | r13 |
 | Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r13 |
 | Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` SIGNOFF PASS (30 passed) | r13 |
 
@@ -53,7 +53,9 @@ Open or thin:
   every SRAM path, the power and the drop are estimates, and LVS compares the SRAMs by their LEF pins;
 - skew through both levels keeps 5.3 ps to its limit, and hold at FF 4.1 ps, less than the 10 ps margin that
   the closure aimed at;
-@BOUNDARY@
+- at the boundary, flat timing under the hand-off SDC reads hold -10.1 ps at `src_tready` at FF, since that SDC
+  times the integrator's capture register on a virtual clock without the common clock path's credit that
+  sign-off's budgets get (doc/integration.rst, Timing views);
 - the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench or
   in CI, since the design check forbids binds.
 
