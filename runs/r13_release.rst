@@ -85,6 +85,10 @@ Results
        FF, in both modes (tolerance 10 ps); flat timing under the hand-off SDC reads hold -10.1 ps at
        ``src_tready`` at FF (doc/integration.rst, Timing views)
 
+After the run, with the pending file empty, ``signoff run signoff/occ_tile.toml --release`` and
+``signoff run signoff/nara_occ.toml --release`` ran on the same databases, each with an output folder of its
+own: SIGNOFF PASS on both (occ_tile 28 passed, nara_occ 30 passed), with the same figures.
+
 The top's sign-off run::
 
     PASS  lock, size, structure, design, bench, equiv, crossings, coverage, placement, grid, parasitics,

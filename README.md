@@ -13,7 +13,8 @@ from a clean checkout with an empty build folder, whose stages all ran the scrip
 runs/r13_release.rst), unless the table names another run. Both `occ_tile` and `nara_occ` read SIGNOFF PASS, and
 every check of the project passes on that run's databases: flat timing of both levels, the clock tree through both
 levels, scan shift, SLVT share, register placement, the four-state reset simulation and the hand-off views.
-@RELEASE_BARS@
+With the release bars (`signoff run signoff/NAME.toml --release`) both levels read SIGNOFF PASS as well
+(occ_tile 28 passed, nara_occ 30 passed; run r13).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
