@@ -11,6 +11,10 @@ The macro has two levels. The top, ``nara_occ``, holds the source ingress, the r
 transfer, the eviction crossbar, eight build banks, the hole fill, four cull banks and the cull port. Eight lane
 tiles, ``occ_tile`` (instances ``u_lane0`` to ``u_lane7``), hold the per-sample arithmetic.
 
+This text describes release 1.2. Release 1.1 lacks one function of it: the depth margin of the cull test,
+``cull_margin`` in register ``control`` (sections Cull test, Registers and Pose transfer). Release 1.2 adds it as
+an engineering change on release 1.1's routed top; the lane tile, the ports and the SRAMs are unchanged.
+
 Clocks and resets
 -----------------
 
@@ -204,8 +208,17 @@ Cull test
 A request names the cell (x, y), and with ``cull_req_wide`` the cell (x+1, y), with ``cull_req_tall`` the cell
 (x, y+1), and with both the cell (x+1, y+1) as well. Cells outside the grid are ignored. The response is
 occluded exactly when the cull grid was valid and ``cull_enable`` was set in the cycle the request was accepted,
-and ``cull_req_depth`` is greater than G of every cell in the box. Any other response is "not occluded", which
-is always safe.
+and ``cull_req_depth`` is greater than G + ``cull_margin`` for every cell in the box, with the margin in force in
+that same cycle. The sum is taken in 17 bits, so a sum above 0xFFFF never occludes. Any other response is "not
+occluded", which is always safe.
+
+``cull_margin`` (register ``control``, bits 17:2) is a 16-bit unsigned depth difference in the grid's unorm
+units. The grid is last frame's depth warped to the new pose, so it is stale wherever something moved, and a
+primitive just behind the grid there can be culled although it is visible. The margin lets software trade
+culling rate against such errors. A margin of 0 gives exactly the results of release 1.1, which has no margin
+(its test is ``cull_req_depth`` greater than G). The margin in force changes only in the cycle in which the
+enables change (see Pose broadcast), so a request accepted in that cycle is tested with the new ``cull_enable``
+and the new margin, and one accepted in the cycle before with the old ones.
 
 Frame sequence
 --------------
@@ -284,8 +297,9 @@ its pose, so with ``warp_enable`` set the next frame waits for a new commit.
 Pose broadcast
 ~~~~~~~~~~~~~~
 
-The core keeps one pending pose. It is applied only in idle: the 16 coefficients go to all tiles on ``pose_*``,
-one per cycle in index order, and the pose's enables become the current enables. ``src_tready`` is low during
+The core keeps one pending pose, with its enables and its ``cull_margin``. It is applied only in idle: the 16
+coefficients go to all tiles on ``pose_*``, one per cycle in index order, and the pose's enables and margin become
+the current ones in the same cycle. ``src_tready`` is low during
 the 16 cycles. The pose stays pending until a frame has started with it, or, when its ``warp_enable`` is clear,
 until its broadcast has ended. A pending pose is never overwritten: the core withholds the acknowledge of the
 next transfer while a pose is pending, and ``pose_pending`` reads 1 meanwhile.
@@ -352,7 +366,8 @@ flits included, is passed on unchanged and in order.
      - ``control``
      - read, write
      - 0
-     - bit 0 ``warp_enable``, bit 1 ``cull_enable`` (shadows)
+     - bit 0 ``warp_enable``, bit 1 ``cull_enable``, bits 17:2 ``cull_margin`` (shadows; reads return all 18
+       bits). Release 1.1 has bits 1:0 only: it ignores bits 17:2 of a write and reads them as zero.
    * - 0x11
      - ``commit``
      - read, write
@@ -385,7 +400,9 @@ frames whose cull grid became valid.
 Pose transfer
 ~~~~~~~~~~~~~
 
-A commit copies the shadows, all 16 coefficients and both enables, as one unit. When no transfer is open, the
+A commit copies the shadows, all 16 coefficients, both enables and ``cull_margin``, as one unit. Below, "the
+enables" of a commit always means both enable bits together with its ``cull_margin``: they travel, are held and
+are applied as one field. When no transfer is open, the
 copy goes into the transfer register and a transfer opens. When a transfer is open, the copy goes into the
 holding register, and the holding register opens the next transfer when the current one closes. Writes to the
 shadows after a commit never change what that commit sends. A commit while the holding register is full is
@@ -400,7 +417,8 @@ After a core reset the core sets ``enables_wanted``. The ring node, seeing it th
 a transfer of the enables of the last commit, marked as carrying no pose (the next open transfer, if one is
 already open with a pose, serves the same purpose). The core applies such enables at once and leaves the pose
 unchanged, and a pose transfer clears ``enables_wanted`` as well. After a ring reset the last commit's enables
-are zero.
+are zero, its ``cull_margin`` included. The core's applied margin is reset to zero by a core reset, as its applied
+enables are.
 
 The status transfer returns, by the same scheme in the other direction, the words that ``status``,
 ``eviction_count`` and ``warp_cycles`` show.
