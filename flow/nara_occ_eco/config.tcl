@@ -1,0 +1,3 @@
+# Release 1.2 top settings
+
+source flow/nara_occ/config.tcl
