@@ -50,3 +50,4 @@ occ_tile-views: occ_tile-finish FORCE
 nara_occ_eco-source:
 	scripts/eco/source_copy.sh build/nara_occ_eco/src
 nara_occ_eco-synth: nara_occ_eco-source
+function-nara_occ_eco: nara_occ_eco-source
