@@ -6,36 +6,27 @@ set out build/handoff
 file mkdir $out
 
 # Read the routed top with its extracted wires and the mode's constraints without drivers
-# The timing views take an ideal edge at the clock pin, so the reference arrivals are counted the same way.
+# The timing views take an ideal edge at the clock pin, so the mean arrival is counted the same way.
 set ::timing_view 1
 set ::clock_tree_built 1
 read_db $build/6_final.odb
 read_spef $build/6_final.spef
 read_sdc constraints/$level.$mode.sdc
 
-# Give the early and late clock arrival, in ps, at the register that the port budgets count from
-proc reference_arrival {clock} {
-    sta::worst_slack_cmd max
-    sta::worst_slack_cmd min
-    foreach key [array names ::clock_arrival::chosen $clock,*] {
-        set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
-        set early [lindex [dict values [::clock_arrival::edges $vertex rise min]] 0]
-        set late [lindex [dict values [::clock_arrival::edges $vertex rise max]] 0]
-        return [list [lindex [split $key ,] 1] [sta::time_sta_ui $early] [sta::time_sta_ui $late]]
-    }
-    error "no reference register was chosen for $clock"
-}
-
 # Write the boundary constraints of this mode and corner
-# Each budget counts from the mean clock arrival at the macro's registers. The views carry the insertion delay
-# in their arcs, so a virtual clock with that register's latency stands for the outside registers.
+# Each budget counts from the mean clock arrival at the macro's registers, which the virtual clocks take as
+# their latency. The views carry the insertion delay in their arcs.
 set sdc_template [read [set file [open flow/nara_occ/handoff.$mode.sdc]]]
 close $file
-set values [list @MODE@ $mode @CORNER@ $corner @RUN@ [expr {[info exists ::env(RUN_NAME)] ? $::env(RUN_NAME) : "unnamed"}]]
+set run [expr {[info exists ::env(RUN_NAME)] ? $::env(RUN_NAME) : "unnamed"}]
+set values [list @MODE@ $mode @CORNER@ $corner @RUN@ $run @DATABASE@ $build/6_final.odb]
 foreach clock {clk ring_clk} tag {CORE RING} {
-    lassign [reference_arrival $clock] pin early late
-    lappend values @${tag}_PIN@ $pin @${tag}_EARLY@ [format %.1f $early] @${tag}_LATE@ [format %.1f $late]
-    puts [format "%s %s: budgets count from %s, %.1f ps early, %.1f ps late" $mode $clock $pin $early $late]
+    set mean [mean_clock_arrival $clock]
+    if {$mean <= 0} {
+        error "no mean clock arrival for $clock"
+    }
+    lappend values @${tag}_MEAN@ [format %.1f $mean]
+    puts [format "%s %s: budgets count from the mean clock arrival, %.1f ps" $mode $clock $mean]
 }
 set sdc_file $out/$level.$mode.$corner.sdc
 set channel [open $sdc_file w]
