@@ -4,7 +4,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
 set level nara_occ
-set top build/nara_occ
+set top build/[expr {[info exists ::env(HANDOFF_LEVEL)] ? $::env(HANDOFF_LEVEL) : $level}]
 set tile build/occ_tile
 
 # Read the corner's cells and macros
