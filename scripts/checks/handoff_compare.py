@@ -1,4 +1,4 @@
-"""Port slacks of the timing views against flat timing"""
+"""Port slacks of the timing views and of flat timing under the boundary constraints"""
 
 import re
 import sys
@@ -13,15 +13,41 @@ failed = 0
 
 def read(path):
     table = {}
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3 or not all(re.fullmatch(r"-?\d+\.\d|none", field) for field in fields[1:]):
+            raise SystemExit(f"handoff: FAIL {path} line {number} is not a port and two slacks: {line.strip()!r}")
         table[fields[0]] = fields[1:3]
+    if not table:
+        raise SystemExit(f"handoff: FAIL {path} has no port")
     return table
 
 
+def missed(slack):
+    return slack != "none" and slack.startswith("-")
+
+
+if not sessions:
+    print("handoff: FAIL no session to compare")
+    sys.exit(1)
 for session in sessions:
     model = read(f"{work}/model.{session}.tsv")
     flat = read(f"{work}/flat.{session}.tsv")
+
+    # Check setup and hold at every port, in the view and flat
+    for kind, table in (("view", model), ("flat", flat)):
+        for index, check in enumerate(("setup", "hold")):
+            timed = {port: slacks[index] for port, slacks in table.items() if slacks[index] != "none"}
+            misses = sorted((float(slack), port) for port, slack in timed.items() if missed(slack))
+            worst = min(timed, key=lambda port: float(timed[port]), default=None)
+            summary = f"worst {timed[worst]} ps at {worst}" if worst else "no port timed"
+            verdict = "FAIL" if misses or not worst else "pass"
+            print(f"handoff: {verdict} {session} {kind} {check}: {len(misses)} of {len(timed)} ports miss, {summary}")
+            for slack, port in misses[:10]:
+                print(f"handoff:     {port}: {slack:.1f} ps")
+            failed += verdict == "FAIL"
+
+    # Compare the view with flat timing at every port
     if set(model) != set(flat):
         print(f"handoff: {session}: ports differ between view and flat: {sorted(set(model) ^ set(flat))[:6]}")
         failed += 1

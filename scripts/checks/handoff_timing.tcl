@@ -52,6 +52,7 @@ if {![file exists $sdc]} {
 source $sdc
 
 # Write each port's worst setup and hold slack, in ps, or "none" where no path is timed
+# A port held by case analysis reads 0 ps without any path, so it is written as untimed.
 set clock_ports {clk ring_clk}
 set channel [open $work/$kind.$mode.$corner.tsv w]
 set timed 0
@@ -60,10 +61,11 @@ foreach port [get_ports *] {
     if {$name in $clock_ports} {
         continue
     }
+    set constant [expr {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}}]
     set row $name
     foreach side {max min} {
         set slack [get_property $port slack_$side]
-        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        if {!$constant && [string is double -strict $slack] && abs($slack) < 1e6} {
             append row [format "\t%.1f" $slack]
             incr timed
         } else {
