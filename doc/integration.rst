@@ -14,7 +14,14 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed databases of both levels, and
-``build/handoff/MANIFEST`` names the run and lists every file with its checksum.
+``build/handoff/MANIFEST`` names the run and the top's database and lists every file with its checksum. The
+top's database is ``build/nara_occ/6_final.odb`` unless ``HANDOFF_LEVEL`` names another build folder. The
+views of release 1.2 are written from the ECO's database with ``HANDOFF_LEVEL=nara_occ_eco``, on the same
+tile. Their LEF must equal release 1.1's byte for byte, and ``make check-handoff HANDOFF_LEVEL=nara_occ_eco``
+writes release 1.1's LEF from ``build/nara_occ/6_final.odb`` and fails unless the two are equal. The writer
+puts no date or tool version in the LEF, so no line is left out of the comparison. The ECO's database is not
+built yet. Both targets were run with a ``build/nara_occ_eco`` folder of links to r13's top files, and both
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +60,8 @@ the LEF and typical Liberty views are those of the platform.
      - 4 (``u_cull_bank0`` to ``u_cull_bank3``)
      - cull grid banks
 
-``make check-handoff`` checks the views against the routed DEF and each other, and the timing views against
-flat timing (see Timing views).
+``make check-handoff`` checks the views against the routed DEF and each other, the LEF against release 1.1's,
+and the timing views against flat timing (see Timing views).
 
 Placement
 ---------
@@ -180,19 +187,22 @@ macro's clock pin.
      - 481.4 to 576.1 ps
      -
      -
-   * - ``clk``, register the budgets count from, early and late
-     - 491.0, 566.6 ps
-     - 382.1, 442.7 ps
-     - 320.9, 369.8 ps
-   * - ``ring_clk``, register the budgets count from, early and late
-     - 213.6, 250.4 ps
-     - 163.4, 191.4 ps
-     - 135.3, 157.0 ps
+   * - ``clk``, mean arrival that the budgets count from
+     - 528.8 ps
+     - 412.4 ps
+     - 345.4 ps
+   * - ``ring_clk``, mean arrival that the budgets count from
+     - 232.0 ps
+     - 177.4 ps
+     - 146.2 ps
 
-The early and late arrivals include the 5% on-chip variation. The boundary SDC of each corner puts them on
-the virtual clocks ``clk_registers`` and ``ring_clk_registers``, which stand for your registers. The
-specification limits the insertion delay to 595 ps and the skew to 100 ps, both from the clock pin through
-both levels.
+The mean is taken over the top's own registers, as sign-off counts it, and each register counts midway
+between its early and late arrival with the 5% on-chip variation. The mean arrivals come from ``make
+handoff`` on r13's databases. The boundary SDC of each corner gives them to the virtual clocks
+``clk_registers`` and ``ring_clk_registers`` as their only latency. These clocks stand for your registers,
+so the variation of your own clock branch to them is not in the SDC and must be covered by your chip's
+timing. The specification limits the insertion delay to 595 ps and the skew to 100 ps, both from the clock
+pin through both levels.
 
 Reset
 -----
@@ -322,44 +332,135 @@ view and hold from the FF view.
 ``make check-handoff`` links each view as one instance and compares every port's worst setup and hold slack
 under the boundary SDC with flat timing of the same netlists and parasitics under the same SDC, at SS and FF
 in both modes. The tolerance is 10 ps. ``rst_n`` and ``ring_rst_n`` are not compared, because their maximum
-delay ignores clock latency, which the views' arcs contain. The TT views are written the same way but are not
-compared.
+delay ignores clock latency, which the views' arcs contain. The check also fails when any port misses setup
+or hold, in a view or in flat timing, in either mode at SS or FF. A port held by case analysis (``scan_en`` in
+the functional mode) is untimed. The TT views are written the same way but are not checked.
 
-.. list-table:: Views against flat timing, view minus flat over 281 ports
+.. list-table:: Views against flat timing, view minus flat
    :header-rows: 1
 
    * - Mode
      - Corner
+     - Ports
      - Setup
      - Hold
    * - functional
      - SS
+     - 280
      - -2.0 to 0 ps
      - 0 to +1.7 ps
    * - functional
      - FF
+     - 280
      - -0.9 to 0 ps
      - 0 to +0.8 ps
    * - shift
      - SS
+     - 281
      - -2.0 to +0.1 ps
      - 0 to +1.7 ps
    * - shift
      - FF
+     - 281
      - -0.9 to +0.1 ps
      - 0 to +0.8 ps
 
-The figures come from ``make check-handoff`` on the views that ``make handoff`` wrote from run r13's
-databases, and that check passes. A positive difference means that the view is optimistic. The largest
-differences are at ``ring_out_data[29]`` and ``cull_rsp_occluded``.
+The figures come from ``make check-handoff`` on the views that ``make handoff`` wrote from r13's databases,
+and that check passes. A positive difference means that the view is optimistic. The largest differences are
+at ``ring_out_data[29]`` and ``cull_rsp_occluded``. No port misses setup or hold.
 
-Flat timing under the boundary SDC, and each view with it, finds one miss: hold at ``src_tready`` at FF in both
-modes, -10.1 ps flat and -9.9 ps in the view. The SDC times your capture register on the virtual clock
-``clk_registers``, whose hold check takes the reference register's late arrival (369.8 ps at FF), while
-``u_src_ingress/ready_q`` is launched from an early branch with the early derate (295.9 ps). Sign-off counts
-the same budget from the reference register's pin, where the common clock path is credited, and passes it. Give
-``src_tready`` 10 ps of hold on your side, or clock your capture register at least 10 ps before the mean
-insertion delay.
+.. list-table:: Port slacks in flat timing under the boundary SDC, r13's databases
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - ``src_tready``
+     - Worst port
+   * - functional
+     - SS
+     - setup
+     - 278.9 ps
+     - 60.3 ps at ``src_tvalid``
+   * - functional
+     - SS
+     - hold
+     - 63.5 ps
+     - ``src_tready``
+   * - functional
+     - FF
+     - setup
+     - 367.4 ps
+     - 220.1 ps at ``src_tlast``
+   * - functional
+     - FF
+     - hold
+     - 14.3 ps
+     - ``src_tready``
+   * - shift
+     - SS
+     - setup
+     - 9,335.9 ps
+     - 4,479.7 ps at ``scan_en``
+   * - shift
+     - SS
+     - hold
+     - 63.5 ps
+     - ``src_tready``
+   * - shift
+     - FF
+     - setup
+     - 9,424.4 ps
+     - 5,191.0 ps at ``scan_en``
+   * - shift
+     - FF
+     - hold
+     - 14.3 ps
+     - ``src_tready``
+
+The views read within 0.4 ps of these figures at ``src_tready``. ``src_tready`` keeps the least hold of any
+port at FF. The variation of your clock branch to the register that captures it, from the point where that
+branch leaves the clock of the macro, must fit within those 14.3 ps, or you add hold delay on your side.
+
+Boundary clock model
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's boundary SDC gave each virtual clock the early and late arrival of the register nearest the
+mean (``u_evict_xbar/g_bank[1].update[11]$_DFF_P_``, 320.9 and 369.8 ps at FF). A hold check takes the
+capture clock late, so your register at ``src_tready`` was clocked 24.4 ps after the mean from which the
+budget counts. That spread is the on-chip variation of the macro's own clock tree, which your registers do
+not share. ``u_src_ingress/ready_q`` is clocked from an early branch with the early derate, and flat timing
+read -10.1 ps (-9.9 ps in the view). The same path under each SDC at FF, from ``report_checks -format
+full_clock_expanded`` on r13's databases::
+
+     0.7  295.9 ^ u_src_ingress/ready_q$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+    39.8  335.7 ^ u_src_ingress/ready_q$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+    14.0  349.7 v u_src_ingress/_3826_/Y (INVx1_ASAP7_75t_L)
+    17.6  367.4 v output4859/Y (BUFx2_ASAP7_75t_L)
+     0.4  367.7 v src_tready (out)
+          367.7   data arrival time
+
+  release 1.1's SDC
+   369.8  369.8   clock network delay (ideal)
+     8.0  377.8   clock uncertainty
+          -10.1   slack (VIOLATED)
+
+  corrected SDC
+   345.4  345.4   clock network delay (ideal)
+     8.0  353.4   clock uncertainty
+           14.3   slack (MET)
+
+The layout meets the budget as the specification counts it, so the SDC was corrected and the layout was
+left as it is. The Liberty views do not depend on the virtual clocks, and those written with the corrected
+SDC differ from release 1.1's by at most 0.0015 ps, which is rounding. Every port of ``clk`` gains about half
+of that register's early to late spread (24.4 ps at FF, 37.8 ps at SS), and every port of ``ring_clk`` less
+(10.8 ps at FF).
+
+Sign-off's own constraints count the budgets from that register's pin with ``-reference_pin``. OpenSTA then
+takes the pin's early arrival for every hold check and its late arrival for every setup check, on whichever
+side of the port the register stands. Sign-off therefore read +38.8 ps at ``src_tready`` (capture at
+324.4 ps), and it is the harsher one at the inputs (hold at ``cull_req_valid`` +23.6 ps, against +46.9 ps
+under the corrected SDC).
 
 What rests on estimates
 -----------------------
@@ -382,7 +483,5 @@ Each of these is listed in the README with its figure.
 
    * - Item
      - Figure
-   * - the boundary, flat under the boundary SDC
-     - hold -10.1 ps at ``src_tready`` at FF (see Timing views)
    * - SRAM layout
      - to be supplied by you

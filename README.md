@@ -54,9 +54,10 @@ Open or thin:
   every SRAM path, the power and the drop are estimates, and LVS compares the SRAMs by their LEF pins;
 - skew through both levels keeps 5.3 ps to its limit, and hold at FF 4.1 ps, less than the 10 ps margin that
   the closure aimed at;
-- at the boundary, flat timing under the hand-off SDC reads hold -10.1 ps at `src_tready` at FF, since that SDC
-  times the integrator's capture register on a virtual clock without the common clock path's credit that
-  sign-off's budgets get (doc/integration.rst, Timing views);
+- at the boundary, `src_tready` keeps 14.3 ps of hold at FF against the mean clock arrival, the least of any
+  port, and the variation of the integrator's own clock branch must fit within it (r13's databases under the
+  corrected hand-off SDC, whose outside registers sit at the mean arrival, see doc/integration.rst, Timing
+  views);
 - the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench or
   in CI, since the design check forbids binds.
 
@@ -110,7 +111,7 @@ outside CI: about 3.5 hours on 7 threads (runs r12, r13).
 | `make nara_occ-detail_place`, `make nara_occ-finish` | the same for the top, on the routed tile's views |
 | `make nara_occ-power-sources` | writes the top's bump feed points to `signoff/nara_occ.power.toml` |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes at SS, TT and FF, boundary SDC, netlists and SPEF of both levels, from the routed databases (`HANDOFF_DEPS="occ_tile-views nara_occ-finish"` builds those first) |
-| `make check-handoff` | the views against the routed DEF, the GDS and flat timing |
+| `make check-handoff` | the views against the routed DEF, the GDS, release 1.1's LEF and flat timing, and every port's setup and hold under the boundary SDC (`HANDOFF_LEVEL=nara_occ_eco` for release 1.2's views, as for `make handoff`) |
 | `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
