@@ -17,6 +17,6 @@ for patch_file in eco/rtl.patch eco/model.patch eco/tb.patch; do
     exit 1
   fi
   echo "source_copy: applying $patch_file"
-  patch -p1 -d "$dest" -F0 --batch --no-backup-if-mismatch --quiet <"$patch_file"
+  patch -p1 -d "$dest" -F0 --batch --forward --no-backup-if-mismatch --quiet <"$patch_file"
 done
 echo "source_copy: release 1.2 sources in $dest"
