@@ -1,6 +1,7 @@
 # Project checks beyond the sign-off command
 
-.PHONY: check-xprop check-scan-occ_tile check-scan-nara_occ check-vt check-clock-tree check-flat-timing
+.PHONY: check-xprop check-scan-occ_tile check-scan-nara_occ check-vt check-clock-tree check-flat-timing \
+    check-evict-binds-nara_occ check-evict-binds-nara_occ_eco
 
 # Four-state reset simulation of the RTL, optionally with XPROP_PATCH applied to a copy
 check-xprop:
@@ -26,3 +27,10 @@ check-clock-tree:
 # names a Tcl file sourced after the constraints
 check-flat-timing:
 	EXTRA=$(FLAT_EXTRA) scripts/checks/flat_timing.sh
+
+# Every bench run with the bound checkers of the eviction path and the fill reads, on the sources of a level's
+# design file, optionally with EVICT_PATCH applied to a copy of the RTL
+check-evict-binds-nara_occ check-evict-binds-nara_occ_eco: check-evict-binds-%:
+	scripts/checks/evict_binds.sh $* $(EVICT_PATCH)
+
+check-evict-binds-nara_occ_eco: nara_occ_eco-source

@@ -57,8 +57,9 @@ Open or thin:
 - at the boundary, flat timing under the hand-off SDC reads hold -10.1 ps at `src_tready` at FF, since that SDC
   times the integrator's capture register on a virtual clock without the common clock path's credit that
   sign-off's budgets get (doc/integration.rst, Timing views);
-- the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench or
-  in CI, since the design check forbids binds.
+- the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench,
+  since its design check forbids binds. `make check-evict-binds-nara_occ` runs them in a Verilator build of the
+  bench of its own, in all nine runs, and `make check-evict-binds-nara_occ_eco` on release 1.2's patched copy.
 
 The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
 workload 8,231 cycles.
@@ -112,6 +113,7 @@ outside CI: about 3.5 hours on 7 threads (runs r12, r13).
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes at SS, TT and FF, boundary SDC, netlists and SPEF of both levels, from the routed databases (`HANDOFF_DEPS="occ_tile-views nara_occ-finish"` builds those first) |
 | `make check-handoff` | the views against the routed DEF, the GDS and flat timing |
 | `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks |
+| `make check-evict-binds-LEVEL` | every bench run with the bound checkers of tb/occ_evict_check.sv, on the sources of `designs/LEVEL.json` (`nara_occ`, or `nara_occ_eco` on release 1.2's patched copy) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Each stage keeps a database in `build/LEVEL/` and runs again only when the content of one of its inputs has
