@@ -58,8 +58,9 @@ Open or thin:
   times the integrator's capture register on a virtual clock without the common clock path's credit that
   sign-off's budgets get (doc/integration.rst, Timing views);
 - the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench,
-  since its design check forbids binds. `make check-evict-binds-nara_occ` runs them in a Verilator build of the
-  bench of its own, in all nine runs, and `make check-evict-binds-nara_occ_eco` on release 1.2's patched copy.
+  since its design check forbids binds. CI runs them in a Verilator build of the bench of its own, in all nine
+  runs, on the released RTL and on release 1.2's patched copy (`make check-evict-binds-nara_occ`,
+  `make check-evict-binds-nara_occ_eco`).
 
 The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
 workload 8,231 cycles.
@@ -94,9 +95,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self-checks, the four-state reset simulation, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the flow of both levels through detailed placement (the top
-on the placed tile's abstract), the early sign-off of both levels on their placed databases, the floorplan and
-scan check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
+lock,design,bench,coverage,mutants` on both levels, the bench's nine runs with the bound eviction checkers on
+the released RTL and on release 1.2's copy, the flow of both levels through detailed placement (the top on the
+placed tile's abstract), the early sign-off of both levels on their placed databases, the floorplan and scan
+check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels to GDS from the checkout, runs `signoff run` on each level, the tile first,
 then the project's own checks on the routed databases, and last writes and checks the hand-off views. It runs
