@@ -24,9 +24,9 @@ foreach lib [concat [cell_libs SS {L R SL}] $sram_libs] {
 # Link the top with the tile netlist as the module occ_tile
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design nara_occ
+link_design $::env(TOP_MODULE)
 set tiles [get_cells -filter "ref_name == occ_tile" *]
-puts "clock_tree: linked nara_occ with [llength $tiles] tile instances"
+puts "clock_tree: linked $::env(TOP_MODULE) with [llength $tiles] tile instances"
 if {[llength $tiles] != 8} {
     report_failure "[llength $tiles] tile instances, 8 expected"
 }

@@ -1,9 +1,9 @@
 # Netlist and parasitics of one level for the clock tree check
 
 set level $::env(LEVEL)
-set stage $::env(STAGE)
+set module $::env(MODULE)
+set database $::env(DATABASE)
 set work $::env(WORK)
-set database build/$level/$stage.odb
 source flow/common/platform.tcl
 
 # Read the slow corner and the database
@@ -11,23 +11,30 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [concat [cell_libs SS {L R SL}] $sram_libs] {
     read_liberty $lib
 }
-if {$level eq "nara_occ"} {
-    read_liberty build/occ_tile/occ_tile_SS.lib
+if {$::env(TILE_LIBERTY) ne ""} {
+    read_liberty $::env(TILE_LIBERTY)
 }
 read_db $database
 write_verilog $work/$level.v
 puts "clock_tree: wrote $work/$level.v from $database"
 
 # Estimate the wires from placement when no extracted parasitics exist
-if {[file exists build/$level/$stage.spef]} {
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
     exit 0
 }
 source $platform_dir/setRC.tcl
+
+# Take the clock layer from the level's tree settings, else from those of its top module, since a level built
+# on another one's database keeps that one's trees
 set clock_layer ""
-if {[file exists flow/$level/cts.tcl]} {
-    set file [open flow/$level/cts.tcl]
-    regexp -line {^\s*set\s+clock_rc_layer\s+(\S+)} [read $file] -> clock_layer
-    close $file
+foreach settings [list flow/$level/cts.tcl flow/$module/cts.tcl] {
+    if {[file exists $settings]} {
+        set file [open $settings]
+        regexp -line {^\s*set\s+clock_rc_layer\s+(\S+)} [read $file] -> clock_layer
+        close $file
+        break
+    }
 }
 # Estimate clock wires on the layer that the level's tree is timed with, as the flow does after the tree.
 if {$clock_layer ne ""} {
@@ -37,4 +44,4 @@ if {$clock_layer ne ""} {
     puts "clock_tree: note: $level clock wires estimated with the platform's clock wire values"
 }
 estimate_parasitics -placement -spef_file $work/$level.estimated.spef
-puts "clock_tree: note: no build/$level/$stage.spef, wrote placement estimates to $work/$level.estimated.spef"
+puts "clock_tree: note: no $spef, wrote placement estimates to $work/$level.estimated.spef"

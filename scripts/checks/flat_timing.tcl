@@ -27,7 +27,7 @@ foreach lib [concat [cell_libs $corner {L R SL}] $sram_libs] {
 # Link the top with the tile netlist as the module occ_tile
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design nara_occ
+link_design $::env(TOP_MODULE)
 set tiles [get_cells -filter "ref_name == occ_tile" *]
 if {[llength $tiles] != 8} {
     fail "[llength $tiles] tile instances linked, 8 expected"
@@ -41,11 +41,13 @@ foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
 }
 read_spef $::env(TOP_SPEF)
-puts "flat_timing: linked nara_occ with [llength $tiles] tiles, read $::env(TILE_SPEF) for each and $::env(TOP_SPEF)"
+puts "flat_timing: linked $::env(TOP_MODULE) with [llength $tiles] tiles, read $::env(TILE_SPEF) for each and $::env(TOP_SPEF)"
 
 # The mode's constraints, timed with the built trees
 set ::clock_tree_built 1
-source constraints/nara_occ.$mode.sdc
+foreach sdc $::env(SDC) {
+    source $sdc
+}
 if {[info exists ::env(EXTRA)] && $::env(EXTRA) ne ""} {
     puts "flat_timing: note: sourcing $::env(EXTRA) after the constraints"
     source $::env(EXTRA)

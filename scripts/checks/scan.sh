@@ -14,18 +14,25 @@ fail() {
     exit 1
 }
 
-for tool in openroad yosys iverilog vvp; do
+for tool in openroad yosys iverilog vvp python3; do
     command -v $tool >/dev/null || fail "$tool not found"
 done
 [ -f "$database" ] || fail "missing $database"
 [ -z "$edit" ] || [ -f "$edit" ] || fail "missing $edit"
+
+# Take the netlist's module and its clocks from the level's design file
+design=designs/$level.json
+module=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $design) \
+    || fail "cannot read the top module of $design"
+clocks=$(python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $design) \
+    || fail "cannot read the clocks of $design"
 
 # Write the netlist, the stand-in models and the chain table, and trace the tiles' scan ports.
 # An edit script, when given, changes the database in memory first, to show the check failing.
 rm -rf $work
 mkdir -p $work
 echo "scan: reading $database"
-LEVEL=$level DATABASE=$database WORK=$work EDIT=$edit \
+LEVEL=$level MODULE=$module DATABASE=$database WORK=$work EDIT=$edit \
     timeout 300 openroad -no_init -exit -threads 4 scripts/checks/scan_netlist.tcl > $work/netlist.log 2>&1
 status=$?
 grep "^scan:" $work/netlist.log
@@ -57,9 +64,11 @@ done
 
 # Compile
 ring=""
-[ $level = nara_occ ] && ring="-DRING_CLOCK"
+case " $clocks " in
+    *" ring_clk "*) ring="-DRING_CLOCK" ;;
+esac
 echo "scan: compiling the netlist with iverilog"
-iverilog -g2012 -s scan_tb -DDUT=$level $ring -I $work -o $work/scan.vvp scripts/checks/scan_tb.sv \
+iverilog -g2012 -s scan_tb -DDUT=$module $ring -I $work -o $work/scan.vvp scripts/checks/scan_tb.sv \
     $work/netlist.v $work/cells.v $work/extra_cells.v $macro_models > $work/compile.log 2>&1 \
     || { grep -v "warning" $work/compile.log | head -20; fail "compile failed, see $work/compile.log"; }
 

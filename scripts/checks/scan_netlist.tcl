@@ -1,6 +1,7 @@
 # Scan netlist, cell stubs and chain table
 
 set level $::env(LEVEL)
+set module $::env(MODULE)
 set database $::env(DATABASE)
 set work $::env(WORK)
 set failures 0
@@ -183,7 +184,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {$level eq "nara_occ" && $tiles != 8} {
+if {$module eq "nara_occ" && $tiles != 8} {
     report_failure "$tiles tile instances, 8 expected"
 }
 

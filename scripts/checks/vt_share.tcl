@@ -1,6 +1,7 @@
 # SLVT share of a level
 
 set level $::env(LEVEL)
+set module [expr {[info exists ::env(MODULE)] && $::env(MODULE) ne "" ? $::env(MODULE) : $level}]
 set limit_pct [expr {[info exists ::env(LIMIT_PCT)] ? $::env(LIMIT_PCT) : 28.0}]
 
 proc finish {verdict message} {
@@ -46,7 +47,7 @@ if {[catch {
         }
         suppress_message ORD 2011
         read_verilog $input
-        link_design $level
+        link_design $module
     } else {
         finish FAIL "cannot read $input"
     }

@@ -1,7 +1,7 @@
 # Ring chain broken in the middle
 
 # Find position 600 of chain 19
-set order [open build/nara_occ/scan_chains.tsv]
+set order [open build/$level/scan_chains.tsv]
 while {[gets $order line] >= 0} {
     lassign [split $line \t] chain clock position flop
     if {$chain eq "19" && $position eq "600"} {

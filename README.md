@@ -114,7 +114,7 @@ outside CI: about 3.5 hours on 7 threads (runs r12, r13).
 | `make nara_occ-power-sources` | writes the top's bump feed points to `signoff/nara_occ.power.toml` |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes at SS, TT and FF, boundary SDC, netlists and SPEF of both levels, from the routed databases (`HANDOFF_DEPS="occ_tile-views nara_occ-finish"` builds those first) |
 | `make check-handoff` | the views against the routed DEF, the GDS and flat timing |
-| `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks |
+| `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks; the top's checks take `TOP_LEVEL=nara_occ_eco` for release 1.2, and the clock tree check takes `TOP_DATABASE=` for a database other than the routed one |
 | `make check-evict-binds-LEVEL` | every bench run with the bound checkers of tb/occ_evict_check.sv, on the sources of `designs/LEVEL.json` (`nara_occ`, or `nara_occ_eco` on release 1.2's patched copy) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
