@@ -2,10 +2,10 @@
 
 # The views are written from the routed databases that make signoff leaves, so by default the target only
 # needs their files. HANDOFF_DEPS="occ_tile-views nara_occ-finish" builds them first.
-# HANDOFF_LEVEL names the top's build folder to write them from. Release 1.2 takes nara_occ_eco, whose routed
-# files have the same names and which uses the same tile.
+# HANDOFF_LEVEL names the top's build folder to write them from, the one that the other top checks judge unless
+# it is given. Release 1.2 takes nara_occ_eco, whose routed files have the same names and which uses the same tile.
 HANDOFF_DEPS ?=
-HANDOFF_LEVEL ?= nara_occ
+HANDOFF_LEVEL ?= $(TOP_LEVEL)
 HANDOFF_RUN ?= commit $(shell git rev-parse --short HEAD)
 HANDOFF_INPUTS := build/$(HANDOFF_LEVEL)/6_final.odb build/$(HANDOFF_LEVEL)/6_final.spef \
     build/$(HANDOFF_LEVEL)/6_final.gds build/$(HANDOFF_LEVEL)/6_final.v build/occ_tile/6_final.v \

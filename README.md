@@ -58,8 +58,10 @@ Open or thin:
   port, and the variation of the integrator's own clock branch must fit within it (r13's databases under the
   corrected hand-off SDC, whose outside registers sit at the mean arrival, see doc/integration.rst, Timing
   views);
-- the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench or
-  in CI, since the design check forbids binds.
+- the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench,
+  since its design check forbids binds. CI runs them in a Verilator build of the bench of its own, in all nine
+  runs, on the released RTL and on release 1.2's patched copy (`make check-evict-binds-nara_occ`,
+  `make check-evict-binds-nara_occ_eco`).
 
 The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
 workload 8,231 cycles.
@@ -94,9 +96,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self-checks, the four-state reset simulation, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the flow of both levels through detailed placement (the top
-on the placed tile's abstract), the early sign-off of both levels on their placed databases, the floorplan and
-scan check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
+lock,design,bench,coverage,mutants` on both levels, the bench's nine runs with the bound eviction checkers on
+the released RTL and on release 1.2's copy, the flow of both levels through detailed placement (the top on the
+placed tile's abstract), the early sign-off of both levels on their placed databases, the floorplan and scan
+check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels to GDS from the checkout, runs `signoff run` on each level, the tile first,
 then the project's own checks on the routed databases, and last writes and checks the hand-off views. It runs
@@ -111,8 +114,9 @@ outside CI: about 3.5 hours on 7 threads (runs r12, r13).
 | `make nara_occ-detail_place`, `make nara_occ-finish` | the same for the top, on the routed tile's views |
 | `make nara_occ-power-sources` | writes the top's bump feed points to `signoff/nara_occ.power.toml` |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes at SS, TT and FF, boundary SDC, netlists and SPEF of both levels, from the routed databases (`HANDOFF_DEPS="occ_tile-views nara_occ-finish"` builds those first) |
-| `make check-handoff` | the views against the routed DEF, the GDS, release 1.1's LEF and flat timing, and every port's setup and hold under the boundary SDC (`HANDOFF_LEVEL=nara_occ_eco` for release 1.2's views, as for `make handoff`) |
-| `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks |
+| `make check-handoff` | the views against the routed DEF, the GDS, release 1.1's LEF and flat timing, and every port's setup and hold under the boundary SDC (`HANDOFF_LEVEL=nara_occ_eco` for release 1.2's views, as for `make handoff`; it follows `TOP_LEVEL` unless given) |
+| `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks; the top's checks take `TOP_LEVEL=nara_occ_eco` for release 1.2, and the clock tree check takes `TOP_DATABASE=` for a database other than the routed one |
+| `make check-evict-binds-LEVEL` | every bench run with the bound checkers of tb/occ_evict_check.sv, on the sources of `designs/LEVEL.json` (`nara_occ`, or `nara_occ_eco` on release 1.2's patched copy) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Each stage keeps a database in `build/LEVEL/` and runs again only when the content of one of its inputs has
