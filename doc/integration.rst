@@ -16,13 +16,12 @@ Views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed databases of both levels, and
 ``build/handoff/MANIFEST`` names the run and the top's database and lists every file with its checksum. The
 top's database is ``build/nara_occ/6_final.odb`` unless ``HANDOFF_LEVEL``, or else ``TOP_LEVEL`` as for the
-other checks of the top, names another build folder. The
-views of release 1.2 are written from the ECO's database with ``HANDOFF_LEVEL=nara_occ_eco``, on the same
-tile. Their LEF must equal release 1.1's byte for byte, and ``make check-handoff HANDOFF_LEVEL=nara_occ_eco``
-writes release 1.1's LEF from ``build/nara_occ/6_final.odb`` and fails unless the two are equal. The writer
-puts no date or tool version in the LEF, so no line is left out of the comparison. The ECO's database is not
-built yet. Both targets were run with a ``build/nara_occ_eco`` folder of links to r13's top files, and both
-passed.
+other checks of the top, names another build folder. The views of release 1.2 are written from the ECO's
+database with ``HANDOFF_LEVEL=nara_occ_eco``, on the same tile. Their LEF must equal release 1.1's byte for
+byte, and ``make check-handoff HANDOFF_LEVEL=nara_occ_eco`` writes release 1.1's LEF from
+``build/nara_occ/6_final.odb`` and fails unless the two are equal. The writer puts no date or tool version in
+the LEF, so no line is left out of the comparison. The ECO's database is not built yet. Both targets were run
+with a ``build/nara_occ_eco`` folder of links to r13's top files, and both passed.
 
 .. list-table::
    :header-rows: 1
