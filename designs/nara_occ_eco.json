@@ -77,7 +77,10 @@
       "+test=reset_sweep +seed=6",
       "+test=steered +seed=7",
       "+test=evict_reset +seed=8",
-      "+test=steered_ahead +seed=9"
+      "+test=steered_ahead +seed=9",
+      "+test=margin +seed=10",
+      "+test=margin_transfer +seed=11",
+      "+test=workload +margin=512"
     ],
     "timescale": "1ns/1ps"
   },
