@@ -101,6 +101,14 @@ model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
+# The same on release 1.2's patched model and cases
+.PHONY: model-check-nara_occ_eco check-xprop-nara_occ_eco
+model-check-nara_occ_eco: nara_occ_eco-source
+	cd build/nara_occ_eco/src && python3 model/test_model.py && python3 model/gen_cases.py --check
+
+check-xprop-nara_occ_eco:
+	$(MAKE) --no-print-directory check-xprop TOP_LEVEL=nara_occ_eco
+
 function-%: FORCE
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/function_$*
 
@@ -117,3 +125,4 @@ ci-floorplan: occ_tile-detail_place nara_occ-detail_place FORCE
 include mk/backend.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk

@@ -45,9 +45,3 @@ occ_tile-views: occ_tile-finish FORCE
 	    flow/occ_tile/abstract.tcl constraints/occ_tile.func.sdc $(COMMON) flow/occ_tile/config.tcl \
 	    -- sh -c 'for corner in SS TT FF; do ABSTRACT_SOURCE=6_final CORNER=$$corner $(OPENROAD) flow/occ_tile/abstract.tcl || exit 1; done'
 
-# Release 1.2: the released sources with the engineering change's patches, in the build folder
-.PHONY: nara_occ_eco-source
-nara_occ_eco-source:
-	scripts/eco/source_copy.sh build/nara_occ_eco/src
-nara_occ_eco-synth: nara_occ_eco-source
-function-nara_occ_eco: nara_occ_eco-source

@@ -1,0 +1,726 @@
+# Cull margin change on the released routed top
+
+source flow/common/open.tcl
+set start $::env(ECO_START)
+set edits_file $build/eco_patch.edits
+set chains_in [file join [file dirname $start] scan_chains.tsv]
+set prefix eco12
+open_stage $start
+source flow/$level/cts.tcl
+source flow/route_layers.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage_start [clock seconds]
+
+# Names from the synthesized netlist carry bus brackets, which the database escapes
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    global block
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "eco_patch: no instance $name in the start database"
+    }
+    return $inst
+}
+
+# Record every net whose pins change, so that it is routed again
+set changed_nets {}
+proc touch {net} {
+    global changed_nets
+    if {$net ne "NULL"} {
+        dict set changed_nets [$net getName] 1
+    }
+}
+
+proc connect {iterm net} {
+    touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+# Give the net that a patch reference names
+# An input port's own net feeds only its port buffer, so new loads go on the buffer's output.
+proc reference_net {reference} {
+    global block
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+            return $net
+        }
+        pin {
+            set net [[find_inst $name] findITerm $pin]
+            set net [$net getNet]
+            if {$net eq "NULL"} {
+                error "eco_patch: $name/$pin has no net"
+            }
+            return $net
+        }
+        port {
+            set port [$block findBTerm $name]
+            if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+                error "eco_patch: no port $name"
+            }
+            set net [$port getNet]
+            set loads [$net getITerms]
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set net [[[lindex $loads 0] getInst] findITerm Y]
+                set net [$net getNet]
+            }
+            return $net
+        }
+    }
+    error "eco_patch: unknown reference $reference"
+}
+
+# Read the patch
+set cells {}
+set flops {}
+set endpoints {}
+set channel [open $edits_file r]
+while {[gets $channel line] >= 0} {
+    switch [lindex $line 0] {
+        cell {lappend cells [lrange $line 1 end]}
+        flop {lappend flops [lrange $line 1 end]}
+        endpoint {lappend endpoints [lrange $line 1 end]}
+        default {error "eco_patch: cannot read the line: $line"}
+    }
+}
+close $channel
+puts "eco_patch: [llength $cells] gates, [llength $flops] registers, [llength $endpoints] changed endpoints"
+global_route -start_incremental
+
+# Add the cones' gates
+set new_insts {}
+foreach cell $cells {
+    lassign $cell name master_name pins source
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco_patch: no cell $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach pin $pins {
+        lassign $pin term reference
+        connect [$inst findITerm $term] [reference_net $reference]
+    }
+    lappend new_insts $inst
+}
+
+# Add the new registers, their data and outputs
+set new_flops {}
+foreach flop $flops {
+    lassign $flop name master_name clock data output
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
+    connect [$inst findITerm D] [reference_net $data]
+    connect [$inst findITerm QN] [reference_net $output]
+    lappend new_insts $inst
+    lappend new_flops [list $inst $clock]
+}
+
+# Move each changed endpoint to its new cone, keeping the old cone's gates for the sweep
+set old_nets {}
+foreach endpoint $endpoints {
+    lassign $endpoint name pin reference
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco_patch: $name has no pin $pin"
+    }
+    lappend old_nets [[$iterm getNet] getName]
+    connect $iterm [reference_net $reference]
+}
+puts "eco_patch: cones added and endpoints moved"
+
+# Sweep the gates that nothing reads any more
+# Only logic cells of the old cones go: registers, clock gates, clock buffers and macros stay.
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    if {![$master isCoreAutoPlaceable] || [$master isBlock]} {
+        return 0
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP)} [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc has_loads {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set removed {}
+set queue $old_nets
+while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [has_loads $net]} {
+        continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [[$iterm getInst] getName]
+        }
+    }
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![is_logic $inst] || [lsearch -exact $new_insts $inst] >= 0} {
+            continue
+        }
+        set outputs_free 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_loads [$iterm getNet]]} {
+                set outputs_free 0
+            }
+        }
+        if {!$outputs_free} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [[$iterm getNet] getName]
+            }
+        }
+        lappend removed [list $name [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+        odb::dbInst_destroy $inst
+        lappend queue {*}$inputs
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset changed_nets [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco_patch: [llength $removed] gates swept"
+
+# List the swept gates for the sign-off command's comparison with the start database
+set channel [open $build/frozen_removed.toml w]
+puts $channel "# Gates of release 1.1 that the change swept, written by flow/nara_occ_eco/patch.tcl"
+puts $channel "\[frozen\]"
+puts $channel "except = \["
+foreach entry [lsort -index 0 $removed] {
+    puts $channel "    \"[string map {\\ \\\\} [lindex $entry 0]]\","
+}
+puts $channel "\]"
+close $channel
+
+# Place each new cell at the mean of the pins it shares nets with
+# Wide nets (resets, enables) and new cells' own pins take part only once those have a place.
+proc pin_center {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+set placed {}
+foreach inst $new_insts {
+    dict set placed $inst ""
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+    set moves {}
+    foreach inst $new_insts {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 20} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[dict exists $placed $other_inst]} {
+                    set at [dict get $placed $other_inst]
+                    if {$at eq ""} {
+                        continue
+                    }
+                } else {
+                    set at [pin_center $other]
+                }
+                set sum_x [expr {$sum_x + [lindex $at 0]}]
+                set sum_y [expr {$sum_y + [lindex $at 1]}]
+                incr count
+            }
+        }
+        if {$count} {
+            lappend moves $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+        }
+    }
+    foreach {inst at} $moves {
+        dict set placed $inst $at
+    }
+}
+puts "eco_patch: new cells placed by their nets"
+foreach inst $new_insts {
+    set at [dict get $placed $inst]
+    if {$at eq ""} {
+        error "eco_patch: [$inst getName] shares no net with a placed cell"
+    }
+    $inst setLocation {*}$at
+    $inst setPlacementStatus PLACED
+}
+
+# Hang each new register on the nearest leaf net of its clock gate or clock root
+# A leaf net drives register clock pins, never a clock gate's, so no tap net of a gate takes a new load.
+proc clock_leaves {net visited} {
+    set leaves {}
+    set drives_register 0
+    set drives_gate 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master_name]} {
+            set drives_register 1
+        } elseif {[regexp {^ICG} $master_name] || [[$inst getMaster] isBlock]} {
+            set drives_gate 1
+        } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master_name]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ![dict exists $visited [$output getName]]} {
+                dict set visited [$output getName] 1
+                lappend leaves {*}[clock_leaves $output $visited]
+            }
+        }
+    }
+    if {$drives_register && !$drives_gate} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# A leaf takes new registers up to half its own number (four at least), so that its delay and slew move
+# little; a gate's leaves then share its new registers
+set leaf_share 0.5
+set leaf_sinks {}
+set leaf_added {}
+set clock_changes {}
+foreach entry $new_flops {
+    lassign $entry inst clock
+    lassign $clock kind name
+    if {$kind eq "gate"} {
+        set gate [find_inst $name]
+        set root_net [[$gate findITerm GCLK] getNet]
+        set domain_net [[$gate findITerm CLK] getNet]
+    } else {
+        set root_net [[$block findBTerm $name] getNet]
+        set domain_net $root_net
+    }
+    set leaves [clock_leaves $root_net [dict create [$root_net getName] 1]]
+    if {![llength $leaves]} {
+        error "eco_patch: no leaf net under $kind $name for [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        set sinks [register_sinks $leaf]
+        set leaf_name [$leaf getName]
+        if {![dict exists $leaf_sinks $leaf_name]} {
+            dict set leaf_sinks $leaf_name [llength $sinks]
+            dict set leaf_added $leaf_name 0
+        }
+        if {[dict get $leaf_added $leaf_name] >= max(4, int(ceil($leaf_share * [dict get $leaf_sinks $leaf_name])))} {
+            continue
+        }
+        foreach sink $sinks {
+            lassign [pin_center $sink] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco_patch: every leaf net under $kind $name is full for [$inst getName]"
+    }
+    dict incr leaf_added [$best getName]
+    connect [$inst findITerm CLK] $best
+    lappend clock_changes [list [$inst getName] [$best getName] [format %.1f [expr {double($best_distance) / $dbu}]]]
+}
+
+# Find the clock port behind each domain from the chain table
+set chain_rows {}
+set channel [open $chains_in r]
+gets $channel header
+while {[gets $channel line] >= 0} {
+    lappend chain_rows [split $line "\t"]
+}
+close $channel
+
+# Join each new register to the nearest chain position of its own clock, after a register that is not a
+# synchronizer's first stage, and take its scan enable from that neighbour
+set chains {}
+foreach row $chain_rows {
+    lassign $row chain clock position flop
+    dict lappend chains $chain $flop
+    dict set chain_clock $chain $clock
+}
+proc flop_clock_port {inst} {
+    global block
+    set net [[$inst findITerm CLK] getNet]
+    set visited {}
+    while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
+        dict set visited [$net getName] 1
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
+set scan_changes {}
+foreach entry $new_flops {
+    lassign $entry inst clock
+    set port [flop_clock_port $inst]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {chain members} $chains {
+        if {[dict get $chain_clock $chain] ne $port} {
+            continue
+        }
+        # The last position feeds the chain's output port, so a new register goes only after an inner one
+        foreach flop [lrange $members 0 end-1] {
+            if {[string match $sync_first_stage $flop]} {
+                continue
+            }
+            set other [$block findInst $flop]
+            if {$other eq "NULL"} {
+                error "eco_patch: chain register $flop is not in the database"
+            }
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $chain $flop $other]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco_patch: no chain on $port for [$inst getName]"
+    }
+    lassign $best chain flop neighbour
+    set members [dict get $chains $chain]
+    set index [lsearch -exact $members $flop]
+    set next_name [lindex $members [expr {$index + 1}]]
+    set next [$block findInst $next_name]
+    set next_input [$next findITerm SI]
+    set chain_net [$next_input getNet]
+    connect [$inst findITerm SI] $chain_net
+    connect $next_input [[$inst findITerm QN] getNet]
+    connect [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
+    set name [$inst getName]
+    dict set chains $chain [linsert $members [expr {$index + 1}] $name]
+    lappend scan_changes [list $name $chain $flop]
+}
+
+# Write the chain table with the new registers in place
+set channel [open $build/scan_chains.tsv w]
+puts $channel $header
+dict for {chain members} $chains {
+    set position 0
+    foreach flop $members {
+        puts $channel "$chain\t[dict get $chain_clock $chain]\t$position\t$flop"
+        incr position
+    }
+}
+close $channel
+
+# Legalize the new cells with every start cell locked
+set status {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_insts $inst] < 0} {
+        dict set status $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+
+# Keep the new cells off the sites under clock wiring on M1 and M2
+# A clock net keeps its wires through the change, so a new cell under them could lose the way to its pins (a
+# short of a new net with a hole fill clock leaf on M2 in a trial).
+set x_min 1e12
+set y_min 1e12
+set x_max -1e12
+set y_max -1e12
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+}
+set reach [expr {50 * $dbu}]
+set blockages {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+                    continue
+                }
+            } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+                continue
+            }
+            if {[$shape xMax] < $x_min - $reach || [$shape xMin] > $x_max + $reach
+                || [$shape yMax] < $y_min - $reach || [$shape yMin] > $y_max + $reach} {
+                continue
+            }
+            lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+puts "eco_patch: [llength $blockages] clock wire shapes kept free of new cells"
+detailed_placement
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+}
+check_placement -verbose
+global_connect
+
+# Report where the new cells went
+set channel [open $build/reports/eco_patch.rpt w]
+puts $channel "start $start"
+puts $channel "gates added [llength $cells], registers added [llength $flops], endpoints moved [llength $endpoints],\
+    gates swept [llength $removed]"
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    puts $channel [format "new %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach entry $removed {
+    puts $channel "swept [join $entry]"
+}
+foreach entry $clock_changes {
+    puts $channel "clock [join $entry]"
+}
+foreach entry $scan_changes {
+    puts $channel "scan [join $entry]"
+}
+close $channel
+write_db $build/4_eco_place.odb
+puts "eco_patch: placed, wrote $build/4_eco_place.odb"
+
+# Keep a copy of every clock net's wiring, to show afterwards which nets were routed again
+# The copies belong to no net, which the database warns of at every step.
+suppress_message ODB 62
+set clock_copies {}
+dict for {name flag} $changed_nets {
+    set changed($name) 1
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [info exists changed([$net getName])]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend clock_copies $net $copy
+}
+
+# Route the changed nets again
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco_patch: [dict size $changed_nets] nets to route"
+global_route -end_incremental -congestion_report_file $build/reports/eco_patch_congestion.rpt
+
+# Hold the other clock nets as fixed special wiring while the router works
+# The detailed router rips up neighbours of new wires, clock nets among them (4 leaf nets in a trial), and
+# ignores wire types and dont_touch. It leaves special nets alone and routes around their shapes.
+proc hold_net {net} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax] NONE
+            }
+        }
+    }
+    $net setSpecial
+
+    # The router rejects routing guides on a special net, so they wait aside
+    global held_guides
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+            [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set held_guides $net $guides
+    $net clearGuides
+}
+
+proc release_net {net} {
+    global held_guides
+    $net destroySWires
+    $net clearSpecial
+    foreach entry [dict get $held_guides $net] {
+        lassign $entry layer via_layer box congested jumper connected
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+    }
+}
+
+set held_guides {}
+foreach {net copy} $clock_copies {
+    hold_net $net
+}
+
+# Drop the access points that the release's router stored, so that this one derives them afresh
+# With them kept, the router stops on pins of the held nets (DRT-0300, or a crash as it writes them back).
+foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+}
+detailed_route -output_drc $build/reports/eco_patch_drc.rpt -drc_report_iter_step 10 -verbose 1
+foreach {net copy} $clock_copies {
+    release_net $net
+}
+
+# Put the held nets' wiring back from the copies, since the router drops the wires of special nets
+foreach {net copy} $clock_copies {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $copy
+}
+
+# Compare the held clock nets with their copies
+proc wire_data {wire} {
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $data
+}
+set moved {}
+foreach {net copy} $clock_copies {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [wire_data $wire] ne [wire_data $copy]} {
+        lappend moved [$net getName]
+    }
+    odb::dbWire_destroy $copy
+}
+set channel [open $build/reports/eco_patch_routes.rpt w]
+puts $channel "nets routed again [dict size $changed_nets]"
+foreach name [lsort [dict keys $changed_nets]] {
+    puts $channel "  $name"
+}
+puts $channel "held clock nets [expr {[llength $clock_copies] / 2}], routed as special wiring and put back from\
+    their copies, differing from them [llength $moved]"
+foreach name $moved {
+    puts $channel "  $name"
+}
+close $channel
+write_db $build/5_route.odb
+puts "eco_patch: [llength $moved] held clock nets changed, wrote $build/5_route.odb in\
+    [expr {[clock seconds] - $stage_start}] s"
+if {[llength $moved]} {
+    error "eco_patch: [llength $moved] clock nets that gained no pin differ from their copies"
+}
+
+# Stop on any routing rule marker that the router left
+set markers 0
+set channel [open $build/reports/eco_patch_drc.rpt r]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $channel
+if {$markers} {
+    error "eco_patch: the router left $markers markers, see $build/reports/eco_patch_drc.rpt"
+}
