@@ -44,3 +44,9 @@ check-evict-binds-nara_occ check-evict-binds-nara_occ_eco: check-evict-binds-%:
 	scripts/checks/evict_binds.sh $* $(EVICT_PATCH)
 
 check-evict-binds-nara_occ_eco: nara_occ_eco-source
+
+# Clock arrivals of release 1.2's top against release 1.1's, from two runs of the clock tree check, within
+# CLOCK_RANGE_PS ("EARLIEST LATEST") where given, else within the released top's own range
+CLOCK_RANGE_PS ?=
+check-clock-range:
+	python3 scripts/checks/clock_range.py $(CLOCK_RANGE_RELEASED) $(CLOCK_RANGE_CHANGED) $(if $(CLOCK_RANGE_PS),--range $(CLOCK_RANGE_PS))

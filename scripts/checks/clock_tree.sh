@@ -38,7 +38,7 @@ for database in $tile_database $top_database; do
 done
 
 # Keep each level's and each top database's results apart
-work=build/checks/clock_tree/$top_level/$(basename $top_database .odb)
+work=build/checks/clock_tree/$top_level/$(basename $top_database .odb)${TOP_ESTIMATE:+_estimated}
 echo "clock_tree: $top_level from $top_database, tiles from $tile_database, results in $work"
 
 # Write both netlists, with placement estimates where no extracted parasitics exist
@@ -64,6 +64,9 @@ tile_spef=${tile_database%.odb}.spef
 top_spef=${top_database%.odb}.spef
 [ -f $tile_spef ] || tile_spef=$work/occ_tile.estimated.spef
 [ -f $top_spef ] || top_spef=$work/$top_level.estimated.spef
+# TOP_ESTIMATE=1 times the top on placement estimates although extracted wires exist, to compare a placed
+# database with a routed one on equal terms
+[ -z "${TOP_ESTIMATE:-}" ] || top_spef=$work/$top_level.estimated.spef
 for spef in $tile_spef $top_spef; do
     [ -f $spef ] || fail "missing $spef"
 done
