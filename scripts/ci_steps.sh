@@ -36,8 +36,8 @@ count() {
 }
 
 # Run the function checks beside the flow, since neither waits for the other
-function_steps=(function-occ_tile function-nara_occ check-evict-binds-nara_occ check-evict-binds-nara_occ_eco)
-flow_steps=(model-check check-xprop ci-flow early-occ_tile ci-floorplan early-nara_occ check-scan-occ_tile check-scan-nara_occ)
+function_steps=(function-occ_tile function-nara_occ function-nara_occ_eco check-evict-binds-nara_occ check-evict-binds-nara_occ_eco)
+flow_steps=(model-check model-check-nara_occ_eco check-xprop check-xprop-nara_occ_eco ci-flow early-occ_tile ci-floorplan early-nara_occ check-scan-occ_tile check-scan-nara_occ)
 
 (
   for step in "${function_steps[@]}"; do

@@ -8,14 +8,12 @@ mkdir -p $log_dir
 results=()
 failed=0
 
-step() {
+# List a finished step with its verdict
+record() {
   local name=$1
-  shift
+  local status=$2
+  local start=$3
   local log=$log_dir/$name.log
-  local start=$SECONDS
-  echo "[signoff] $name: started"
-  "$@" >"$log" 2>&1
-  local status=$?
   local verdict
   # The sign-off command's last line names the level after its verdict; the own checks end on a bare verdict
   verdict=$(grep -E "^(SIGNOFF [A-Z]+ [a-z_]+|[A-Z_ ]+( [a-z_]+)? (PASS|FAIL|OPEN))($|[ :])" "$log" | tail -n 1 | cut -d: -f1)
@@ -28,18 +26,38 @@ step() {
   echo "[signoff] $name: $verdict"
 }
 
-# Layouts of both levels, with the tile's views for the top
-step build make --no-print-directory occ_tile-views nara_occ-finish
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "[signoff] $name: started"
+  "$@" >"$log_dir/$name.log" 2>&1
+  record "$name" $? $start
+}
+
+# Run two steps side by side, each given as a name and a command line
+step_pair() {
+  local start=$SECONDS
+  echo "[signoff] $1: started"
+  ( $2 >"$log_dir/$1.log" 2>&1; echo $? >"$log_dir/$1.status" ) &
+  local first=$!
+  step "$3" $4
+  wait $first
+  record "$1" "$(cat "$log_dir/$1.status" 2>/dev/null || echo 1)" $start
+}
+
+# Layouts of both levels, with the tile's views for the top, and release 1.2's change on the routed top
+step build make --no-print-directory occ_tile-views nara_occ-finish nara_occ_eco-finish
 if [ $failed -ne 0 ]; then
   echo "[signoff] the layouts could not be built, see $log_dir/build.log"
   exit 1
 fi
 
-# The sign-off command, the tile first, since the top's levels check reads the tile's run
+# The sign-off command, the tile first, since the tops' levels checks read the tile's run; the two tops side by side
 step signoff-occ_tile signoff run signoff/occ_tile.toml
-step signoff-nara_occ signoff run signoff/nara_occ.toml
+step_pair signoff-nara_occ "signoff run signoff/nara_occ.toml" signoff-nara_occ_eco "signoff run signoff/nara_occ_eco.toml"
 
-# The project's own checks on the routed databases
+# The project's own checks on release 1.1's routed databases
 step scan-occ_tile make --no-print-directory check-scan-occ_tile SCAN_STAGE=6_final
 step scan-nara_occ make --no-print-directory check-scan-nara_occ SCAN_STAGE=6_final
 step vt-occ_tile make --no-print-directory check-vt LEVEL=occ_tile STAGE=6_final
@@ -48,10 +66,31 @@ step clock-tree make --no-print-directory check-clock-tree
 step flat-timing make --no-print-directory check-flat-timing
 step register-columns env DATABASE=build/occ_tile/6_final.odb make --no-print-directory occ_tile-register-check
 step xprop make --no-print-directory check-xprop
+step evict-binds make --no-print-directory check-evict-binds-nara_occ
 
-# Hand-off views from the routed databases, and their check against the layout and flat timing
-step handoff make --no-print-directory handoff
-step handoff-check make --no-print-directory check-handoff
+# The same on release 1.2's top, and its clock arrivals against release 1.1's after placement, on placement
+# estimates for both, and after routing
+step scan-nara_occ_eco make --no-print-directory check-scan-nara_occ_eco SCAN_STAGE=6_final
+step vt-nara_occ_eco make --no-print-directory check-vt LEVEL=nara_occ_eco STAGE=6_final
+step clock-tree-nara_occ_eco make --no-print-directory check-clock-tree TOP_LEVEL=nara_occ_eco
+step clock-tree-start make --no-print-directory check-clock-tree TOP_DATABASE=build/nara_occ/5_2_eco.odb TOP_ESTIMATE=1
+step clock-tree-eco-placed make --no-print-directory check-clock-tree TOP_LEVEL=nara_occ_eco \
+  TOP_DATABASE=build/nara_occ_eco/4_eco_place.odb TOP_ESTIMATE=1
+step clock-range-placed make --no-print-directory check-clock-range \
+  CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/5_2_eco_estimated/arrivals.tsv \
+  CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/4_eco_place_estimated/arrivals.tsv
+step clock-range-routed make --no-print-directory check-clock-range \
+  CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/6_final/arrivals.tsv \
+  CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/6_final/arrivals.tsv
+step flat-timing-nara_occ_eco make --no-print-directory check-flat-timing TOP_LEVEL=nara_occ_eco
+step xprop-nara_occ_eco make --no-print-directory check-xprop TOP_LEVEL=nara_occ_eco
+step evict-binds-nara_occ_eco make --no-print-directory check-evict-binds-nara_occ_eco
+step picture-nara_occ_eco make --no-print-directory nara_occ_eco-picture
+
+# Hand-off views of release 1.2 from its routed top, and their check against the layout, flat timing and
+# release 1.1's abstract
+step handoff make --no-print-directory handoff HANDOFF_LEVEL=nara_occ_eco
+step handoff-check make --no-print-directory check-handoff HANDOFF_LEVEL=nara_occ_eco
 
 echo
 printf '%s\n' "${results[@]}"

@@ -1,4 +1,5 @@
-include = ["signoff/nara_occ.limits.toml", "signoff/nara_occ.power.toml"]
+# Release 1.2: the cull margin as an engineering change on release 1.1's routed top
+include = ["signoff/nara_occ.limits.toml", "signoff/nara_occ.power.toml", "build/nara_occ_eco/frozen_removed.toml"]
 name = "nara_occ_eco"
 design = "designs/nara_occ_eco.json"
 
@@ -59,8 +60,8 @@ reason = "four-phase request and acknowledge of the pose and status transfers, e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.transfer_pose", "u_ring_node.transfer_enables", "u_ring_node.transfer_coef", "u_ring_node.transfer_clear_error"]
-to = ["u_pose_cdc.slot_pose", "u_pose_cdc.pose_enables", "u_pose_cdc.pose_coef", "u_pose_cdc.pose_clear_error"]
+from = ["u_ring_node.transfer_pose", "u_ring_node.transfer_enables", "u_ring_node.transfer_margin", "u_ring_node.transfer_coef", "u_ring_node.transfer_clear_error"]
+to = ["u_pose_cdc.slot_pose", "u_pose_cdc.pose_enables", "u_pose_cdc.pose_margin", "u_pose_cdc.pose_coef", "u_pose_cdc.pose_clear_error"]
 reason = "the ring node holds its transfer register from the request until the acknowledge has fallen; the core takes it through a clock gate enabled by the synchronized request"
 
 [[crossing]]
@@ -80,3 +81,26 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.u_sync.stage1"]
 reason = "ring reset, asynchronous to the ring clock, into its reset synchronizer; assertion is synchronized too"
+
+# The change against release 1.1's routed top before fill, which is also the change's start
+# The gates that the change sweeps from the old cones are listed under except by the change's own script, in
+# build/nara_occ_eco/frozen_removed.toml, since their names come from the start database.
+[frozen]
+start = "build/nara_occ/5_2_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.2 adds the cull margin to release 1.1's routed top and keeps its boundary and every placed cell"
+
+# The change's own targets, set before its first run on the released database
+# About 110 registers and 500 gates of new logic, with the release's rounds for timing and hold, in a top of
+# 41,911 cells and 42,800 nets.
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
