@@ -269,11 +269,15 @@ def main():
             continue
         if released.signature(old_points[key]) == patched.signature(new_points[key]):
             continue
-        # A cone that synthesis only rebuilt keeps its gates in the layout: it reads the same registers and
-        # ports, and gives the same values over random vectors. Random values alone miss a change behind a
-        # rare select (a register read at one address), which the comparison of the cones' inputs catches.
-        if (released.leaves(old_points[key]) == patched.leaves(new_points[key])
-                and released.value(old_points[key], functions) == patched.value(new_points[key], functions)):
+        # A cone that synthesis only rebuilt keeps its gates in the layout: it reads no new register, and gives
+        # the same values over random vectors. Random values alone miss a change behind a rare select (a new
+        # register read at one address), which the search for new registers among the cone's inputs catches.
+        # A cone that synthesis rebuilt on other existing registers (a redundant input kept or dropped) keeps
+        # its timed gates; three of the frame control's registers were so, and their copies missed setup by
+        # 139 ps in a trial.
+        reads_new = any(leaf.split()[0] == "register" and leaf.split()[1] in added_cells
+                        for leaf in patched.leaves(new_points[key]))
+        if not reads_new and released.value(old_points[key], functions) == patched.value(new_points[key], functions):
             restructured.append(key)
             continue
         changed.append(key)
