@@ -205,6 +205,13 @@ Requests that meet
        from the previous grid, which stays intact until the new frame's fill.
    * - A cull request in the cycle after ``cull_grid_valid`` rises.
      - Reads the new grid, whose last write landed before the rise.
+   * - A cull request in the cycle in which a broadcast applies new enables and a new ``cull_margin``
+       (release 1.2).
+     - Tested with the new ``cull_enable`` and the new margin. A request accepted one cycle earlier keeps the old
+       ones for its whole test, although it is still in the pipeline when they change.
+   * - A ring write to ``control`` while a transfer is open (release 1.2).
+     - As for a coefficient: ``cull_margin`` travels with the enables of the commit that copied it, never with a
+       later write.
    * - A read response flit and a local read meet at the output.
      - Flits leave in the order in which they arrived. A read is answered in place of its own flit.
    * - A core reset during a pose transfer.

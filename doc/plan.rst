@@ -424,3 +424,80 @@ has a worst setup slack of +22.4 ps with ideal clocks (+73.0 ps with the registe
 path is the loop from a FIFO's head register through an arbiter to the read slots of the ring, now within one
 cycle. The top has not been routed with these changes.
 
+
+Release 1.2 engineering change
+------------------------------
+
+Release 1.2 adds ``cull_margin`` (see the specification, section Cull test) to release 1.1 as a change on the
+released top's routed database. The lane tile, the SRAMs, the ports and the outline stay as released, and the
+released RTL and scripts stay as they are, so that ``make`` still builds release 1.1. The RTL, bench, model and
+case changes are patches in ``eco/``, which ``make`` applies to a copy in ``build/nara_occ_eco/src``. The change
+has a level of its own, ``nara_occ_eco``, with its files in ``build/nara_occ_eco``.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Clock
+     - Shares the load condition or clock gate of
+   * - ``u_ring_node.control_margin``
+     - 16
+     - ``ring_clk``
+     - ``control_shadow``
+   * - ``u_ring_node.last_margin``
+     - 16
+     - ``ring_clk``
+     - ``last_enables``
+   * - ``u_ring_node.holding_margin``
+     - 16
+     - ``ring_clk``, ``u_holding_gate``
+     - ``holding_enables``
+   * - ``u_ring_node.transfer_margin``
+     - 16
+     - ``ring_clk``, ``u_transfer_gate``
+     - ``transfer_enables``
+   * - ``u_pose_cdc.pose_margin``
+     - 16
+     - ``clk``, ``u_slot_gate``
+     - ``pose_enables``
+   * - ``u_frame_ctrl.cull_margin``
+     - 16
+     - ``clk``
+     - ``cull_enable``
+   * - ``u_cull_port.request_margin``
+     - 16
+     - ``clk``, ``u_request_gate``
+     - ``request_depth``
+
+The request register takes its own copy of the applied margin at the accept edge, and the stage after it
+subtracts that copy from the depth. A borrow clears the request's test bit, so the compare after the SRAM read
+is unchanged: ``depth - margin > G`` without a borrow is the same test as ``depth > G + margin`` in 17 bits.
+Every new register loads under the same condition as its neighbour, so synthesis adds no clock gate.
+
+The change is made in these steps, each a script:
+
+1. Synthesis of the patched RTL with the release's script (``make nara_occ_eco-synth``).
+2. A comparison of both synthesized netlists, endpoint by endpoint (``scripts/eco/cone_patch.py``). An
+   endpoint is a register, clock gate or macro input, or an output port. An endpoint whose fan-in cone has the
+   same gates from the same registers is unchanged. One that synthesis only rebuilt, with the same registers
+   and ports at its inputs and equal values over 4,096 random vectors, keeps its gates in the layout. Every
+   other endpoint, and every new register, gets its cone copied. A gate output that the release already
+   computes from the same gates is taken from the layout instead of being copied.
+3. The cones are added to release 1.1's routed database before fill (``build/nara_occ/5_2_eco.odb``), the
+   changed endpoints are moved to them, and the gates that nothing reads any more are swept
+   (``flow/nara_occ_eco/patch.tcl``). Each new cell is placed at the mean of the pins it shares nets with. Sites
+   under clock wiring on M1 and M2 are blocked, and the new cells are legalized with every start cell locked.
+4. Each new register hangs on the nearest leaf net of its own clock gate or clock root, never on a net that
+   feeds a clock gate. A leaf takes at most half its own number of registers again (four at least), so that
+   its delay moves little. Each new register joins the scan chain of its clock after the nearest register that
+   is not a synchronizer's first stage, and takes that register's scan enable.
+5. The nets whose pins changed are routed again. Every other clock net is held as special wiring while the
+   router works and is put back from a copy afterwards, and the stage fails if one differs from its copy or if
+   the router leaves a marker.
+6. The release's ECO rounds (timing, slew and hold) and its finishing step run on the result.
+
+Before the first run of the change, its own targets were set in the sign-off configuration: at most 1,500
+cells added (3.6% of the top's 41,911), no start cell moved, and at most 3,000 nets routed again (7% of 42,800).
+Its frozen table keeps the ports, pins, pin order, outline and placement of release 1.1's routed top. The gates
+that the change sweeps are listed under except by step 3.
