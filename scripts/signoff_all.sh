@@ -35,6 +35,23 @@ step() {
   record "$name" $? $start
 }
 
+# Start a step in the background, and list it once it has ended
+step_background() {
+  local name=$1
+  shift
+  background_start[$name]=$SECONDS
+  echo "[signoff] $name: started in the background"
+  ( "$@" >"$log_dir/$name.log" 2>&1; echo $? >"$log_dir/$name.status" ) &
+  background_pid[$name]=$!
+}
+
+step_wait() {
+  local name=$1
+  wait ${background_pid[$name]}
+  record "$name" "$(cat "$log_dir/$name.status" 2>/dev/null || echo 1)" ${background_start[$name]}
+}
+declare -A background_start background_pid
+
 # Run two steps side by side, each given as a name and a command line
 step_pair() {
   local start=$SECONDS
@@ -52,6 +69,11 @@ if [ $failed -ne 0 ]; then
   echo "[signoff] the layouts could not be built, see $log_dir/build.log"
   exit 1
 fi
+
+# Hand-off views of release 1.2 from its routed top, and their check against the layout, flat timing and
+# release 1.1's abstract, beside the sign-off runs, since they read only the routed databases
+step_background handoff sh -c 'make --no-print-directory handoff HANDOFF_LEVEL=nara_occ_eco && \
+  make --no-print-directory check-handoff HANDOFF_LEVEL=nara_occ_eco'
 
 # The sign-off command, the tile first, since the tops' levels checks read the tile's run; the two tops side by side
 step signoff-occ_tile signoff run signoff/occ_tile.toml
@@ -87,10 +109,7 @@ step xprop-nara_occ_eco make --no-print-directory check-xprop TOP_LEVEL=nara_occ
 step evict-binds-nara_occ_eco make --no-print-directory check-evict-binds-nara_occ_eco
 step picture-nara_occ_eco make --no-print-directory nara_occ_eco-picture
 
-# Hand-off views of release 1.2 from its routed top, and their check against the layout, flat timing and
-# release 1.1's abstract
-step handoff make --no-print-directory handoff HANDOFF_LEVEL=nara_occ_eco
-step handoff-check make --no-print-directory check-handoff HANDOFF_LEVEL=nara_occ_eco
+step_wait handoff
 
 echo
 printf '%s\n' "${results[@]}"
