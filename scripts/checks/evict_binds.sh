@@ -64,11 +64,11 @@ else
     echo "evict_binds: checkers $checkers, changed from tb/occ_evict_check.sv"
 fi
 
-# Run where the bench finds its cases at tests/cases
+# Run from the project's root, as the sign-off command does: the released bench reads tests/cases there, and
+# release 1.2's patched bench reads its own copy, build/nara_occ_eco/src/tests/cases
 case "$data" in
-    tests/cases) run_folder=. ;;
-    */tests/cases) run_folder=${data%/tests/cases} ;;
-    *) fail "cannot run the bench from $data, which does not end in tests/cases" ;;
+    tests/cases|build/nara_occ_eco/src/tests/cases) run_folder=. ;;
+    *) fail "cannot run the bench from $data, whose place the bench does not know" ;;
 esac
 [ -d "$data" ] || fail "missing $data"
 
