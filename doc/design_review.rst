@@ -330,3 +330,98 @@ only, ``end_marks_done`` from any lane, and the hole fill reading while it is no
 assertions the sign-off bench would not have caught them. With the assertions in place, ``signoff run
 signoff/nara_occ.toml --only lock,design,bench,coverage,mutants`` passes (lines 99.2%, branches 98.5%, no
 surviving mutant), and so does the same run of ``signoff/occ_tile.toml`` (100% and 100%, no surviving mutant).
+
+Release 1.2: cull margin
+------------------------
+
+The change's plan (plan, section Release 1.2 engineering change, and the specification's sections Cull test and
+Pose transfer) was read before the RTL was written by one reader who had the requirements, the plan and release
+1.1's specification. Three faults were shown and the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The subtract read the applied margin in the cycle after the accept. A request accepted in the last
+       broadcast cycle (depth 0x3200, G 0x3000, margin changing from 0x0400 to 0) took the old ``cull_enable``
+       but the new margin, and read occluded where the rule gives not occluded.
+     - function
+     - The request register takes its own copy of the margin at the accept edge, and the subtract reads that
+       copy.
+     - ``margin`` (a probe in every cycle around each of nine margin steps, the answer must change exactly at
+       the apply cycle, one step is this case)
+   * - E-2
+     - A new flop on a gate's tap net, or a clock net routed again with more load, moves every register below
+       it. If that tap also feeds the crossbar's lane 4 FIFO (the latest register), 5.3 ps at SS fails skew
+       through both levels.
+     - timing
+     - New flops on existing leaf nets beside them, at most half a leaf's own load, only the clock nets that
+       gain a pin routed again, every other clock net held.
+     - clock tree check through both levels and the clock range check on the change's placed database and on
+       its final database (``make signoff``, run record of release 1.2)
+   * - E-3
+     - The signed-off database is filled, so with every start cell locked no site is free, and removing fillers
+       counts each as a removed start cell in the frozen placement check.
+     - flow
+     - The change starts from the released routed database before fill, and the finishing step runs again.
+     - frozen check of the change's sign-off run (``signoff/nara_occ_eco.toml``, start
+       ``build/nara_occ/5_2_eco.odb``)
+
+Once the RTL patch existed, a second reader who had only the requirements, the specification, the plan and the
+patch wrote a bench of their own from the specification and tried to break the change on the whole top, through
+its ports. The bench checks every response against the rule with the margin and enables that the reader's own
+queue of commits expects, at the cycle where the core applies the enables. Three seeds of about 155,000 requests
+each (770 requests at depth G + margin + 1, 739 at G + margin, 1,451 with G + margin above 0xFFFF, 144 within
+two edges after an apply) and the cases below found no fault. Three broken copies of the patched RTL (borrow
+ignored, ``last_margin`` kept by a ring reset, margin applied one cycle after ``cull_enable``) each failed that
+bench, with 1,569, 4,057 and 12 errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Result
+   * - Reads of ``control`` after reset, after writes of 0x3FFFF, 0x00004, 0x20002, 0x3FFFC and 0x00001, and
+       after a ring reset
+     - all 18 bits read back as written, 0 after a ring reset
+   * - Margin changes without a frame (1, 0x8000, 0xFFFF, 0x7FFF, 0x100, 2, 0xFFFE, 0) with a request every cycle
+     - correct at the apply edge and the edge after
+   * - ``cull_enable`` and margin changing together, four times
+     - no request with G < depth <= G + margin occluded
+   * - Six commits back to back, the holding register full, an overrun, ``control`` rewritten afterwards
+     - applied in order with their own margins, the overrun commit never applied
+   * - Core reset alone, ring reset alone, both together, one inside the other, a ring reset 0 to 54 cycles
+       after a core reset ends
+     - the enables-only transfer brings either the last commit's enables and margin or zeros, never a mix
+   * - Core reset with a pose pending and a transfer open, ring reset with a transfer open
+     - the open transfer's margin arrives with its pose, or the transfer is lost whole
+
+The margin that the enables-only transfer brings after a core reset is seen at no port: a core reset leaves the
+cull grid invalid until a frame has been warped, and that frame's pose brings its own margin. Neither the
+project's bench nor the reader's bench can check it at the ports, and a mutant in that path would survive. The
+reader's bench read it inside the design.
+
+The project's bench patch adds three runs (``margin``, ``margin_transfer`` and ``workload`` at margin 0x200)
+and expects 18 bits from ``control`` in ``ring_reset``. On release 1.1's RTL these four runs fail and the other
+eight pass. On the patched copy all twelve pass, and ``signoff run signoff/nara_occ_eco.toml --only
+lock,design,bench,coverage,mutants`` gives lines 99.2% and branches 98.5% with no surviving mutant.
+
+.. list-table:: Workload at two margins, patched copy
+   :header-rows: 1
+
+   * - Margin
+     - ``warp_cycles``
+     - Occluded responses in the sweep
+   * - 0
+     - 8,231
+     - 2,460 of 2,460
+   * - 0x200
+     - 8,231
+     - 1,802 of 2,460 (73.3%)
