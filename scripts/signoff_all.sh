@@ -77,7 +77,13 @@ step_background handoff sh -c 'make --no-print-directory handoff HANDOFF_LEVEL=n
 
 # The sign-off command, the tile first, since the tops' levels checks read the tile's run; the two tops side by side
 step signoff-occ_tile signoff run signoff/occ_tile.toml
-step_pair signoff-nara_occ "signoff run signoff/nara_occ.toml" signoff-nara_occ_eco "signoff run signoff/nara_occ_eco.toml"
+# A configuration with no figures in runs/signoff.csv yet records its first run's, which the record check of
+# every later run is held to; commit the file afterwards
+record_first() {
+  grep -q "^$1," runs/signoff.csv || echo --record
+}
+step_pair signoff-nara_occ "signoff run signoff/nara_occ.toml $(record_first nara_occ)" \
+  signoff-nara_occ_eco "signoff run signoff/nara_occ_eco.toml $(record_first nara_occ_eco)"
 
 # The project's own checks on release 1.1's routed databases
 step scan-occ_tile make --no-print-directory check-scan-occ_tile SCAN_STAGE=6_final
