@@ -244,7 +244,8 @@ executes only writes and reads addressed to its own id and passes every other fl
 
 Software configures a frame as follows.
 
-1. Write the 16 coefficients (addresses 0x00 to 0x0F) and ``control`` (0x10).
+1. Write the 16 coefficients (addresses 0x00 to 0x0F) and ``control`` (0x10): ``warp_enable`` in bit 0,
+   ``cull_enable`` in bit 1 and, from release 1.2, ``cull_margin`` in bits 17:2.
 2. Read ``commit`` (0x11) until ``commit_allowed`` (bit 0) is 1, then write 1 to ``commit``. A commit while
    ``commit_allowed`` is 0 is ignored and sets ``commit_overrun``.
 3. Send the frame on the source stream. ``src_tready`` stays low until the committed pose has reached the
@@ -255,6 +256,13 @@ last commit's enables again on its own, and ``src_tready`` stays low until they 
 ``warp_enable`` set, the next frame then waits for a new commit. After a ring reset the last commit's
 enables are zero, so software must write ``control`` and commit again. ``status`` (0x12),
 ``eviction_count`` (0x13) and ``warp_cycles`` (0x14) may lag the core by a few ring cycles.
+
+``cull_margin`` is a depth difference in the grid's 16-bit units. A request is then occluded only where its
+depth exceeds G + ``cull_margin`` in every cell of its box, so a larger margin culls less behind a stale grid.
+The margin travels with the enables of its commit and takes effect in the same cycle as ``cull_enable``; a
+margin of 0 gives release 1.1's results. Release 1.1 ignores bits 17:2 of a write to ``control`` and reads them
+as zero. In the bench's workload, a margin of 0x200 culled 1,802 of the 2,460 requests that a margin of 0
+culled, with the same 8,231 warp cycles.
 
 Scan
 ----
