@@ -75,6 +75,44 @@ fi
 step_background handoff sh -c 'make --no-print-directory handoff HANDOFF_LEVEL=nara_occ_eco && \
   make --no-print-directory check-handoff HANDOFF_LEVEL=nara_occ_eco'
 
+# The project's own checks that read only the routed databases, beside the sign-off runs: release 1.1's, then
+# release 1.2's, with its clock arrivals against release 1.1's after placement (both on placement estimates) and
+# after routing, and against run r13's range at SS
+own_checks() {
+  results=()
+  failed=0
+  step scan-occ_tile make --no-print-directory check-scan-occ_tile SCAN_STAGE=6_final
+  step scan-nara_occ make --no-print-directory check-scan-nara_occ SCAN_STAGE=6_final
+  step vt-occ_tile make --no-print-directory check-vt LEVEL=occ_tile STAGE=6_final
+  step vt-nara_occ make --no-print-directory check-vt LEVEL=nara_occ STAGE=6_final
+  step clock-tree make --no-print-directory check-clock-tree
+  step register-columns env DATABASE=build/occ_tile/6_final.odb make --no-print-directory occ_tile-register-check
+  step xprop make --no-print-directory check-xprop
+  step evict-binds make --no-print-directory check-evict-binds-nara_occ
+  step scan-nara_occ_eco make --no-print-directory check-scan-nara_occ_eco SCAN_STAGE=6_final
+  step vt-nara_occ_eco make --no-print-directory check-vt LEVEL=nara_occ_eco STAGE=6_final
+  step clock-tree-nara_occ_eco make --no-print-directory check-clock-tree TOP_LEVEL=nara_occ_eco
+  step clock-tree-start make --no-print-directory check-clock-tree TOP_DATABASE=build/nara_occ/5_2_eco.odb TOP_ESTIMATE=1
+  step clock-tree-eco-placed make --no-print-directory check-clock-tree TOP_LEVEL=nara_occ_eco \
+    TOP_DATABASE=build/nara_occ_eco/4_eco_place.odb TOP_ESTIMATE=1
+  step clock-range-placed make --no-print-directory check-clock-range \
+    CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/5_2_eco_estimated/arrivals.tsv \
+    CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/4_eco_place_estimated/arrivals.tsv
+  step clock-range-routed make --no-print-directory check-clock-range \
+    CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/6_final/arrivals.tsv \
+    CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/6_final/arrivals.tsv
+  step clock-range-r13 make --no-print-directory check-clock-range CLOCK_RANGE_PS="481.4 576.1" \
+    CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/6_final/arrivals.tsv \
+    CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/6_final/arrivals.tsv
+  step xprop-nara_occ_eco make --no-print-directory check-xprop TOP_LEVEL=nara_occ_eco
+  step evict-binds-nara_occ_eco make --no-print-directory check-evict-binds-nara_occ_eco
+  step picture-nara_occ_eco make --no-print-directory nara_occ_eco-picture
+  printf '%s\n' "${results[@]}" >$log_dir/own_checks.results
+  echo $failed >$log_dir/own_checks.failed
+}
+own_checks >$log_dir/own_checks.out 2>&1 &
+own_checks_pid=$!
+
 # The sign-off command, the tile first, since the tops' levels checks read the tile's run; the two tops side by side
 step signoff-occ_tile signoff run signoff/occ_tile.toml
 # A configuration with no figures in runs/signoff.csv yet records its first run's, which the record check of
@@ -85,36 +123,21 @@ record_first() {
 step_pair signoff-nara_occ "signoff run signoff/nara_occ.toml $(record_first nara_occ)" \
   signoff-nara_occ_eco "signoff run signoff/nara_occ_eco.toml $(record_first nara_occ_eco)"
 
-# The project's own checks on release 1.1's routed databases
-step scan-occ_tile make --no-print-directory check-scan-occ_tile SCAN_STAGE=6_final
-step scan-nara_occ make --no-print-directory check-scan-nara_occ SCAN_STAGE=6_final
-step vt-occ_tile make --no-print-directory check-vt LEVEL=occ_tile STAGE=6_final
-step vt-nara_occ make --no-print-directory check-vt LEVEL=nara_occ STAGE=6_final
-step clock-tree make --no-print-directory check-clock-tree
+# Flat timing of both tops, on the netlists and parasitics that their sign-off runs wrote
 step flat-timing make --no-print-directory check-flat-timing
-step register-columns env DATABASE=build/occ_tile/6_final.odb make --no-print-directory occ_tile-register-check
-step xprop make --no-print-directory check-xprop
-step evict-binds make --no-print-directory check-evict-binds-nara_occ
-
-# The same on release 1.2's top, and its clock arrivals against release 1.1's after placement, on placement
-# estimates for both, and after routing
-step scan-nara_occ_eco make --no-print-directory check-scan-nara_occ_eco SCAN_STAGE=6_final
-step vt-nara_occ_eco make --no-print-directory check-vt LEVEL=nara_occ_eco STAGE=6_final
-step clock-tree-nara_occ_eco make --no-print-directory check-clock-tree TOP_LEVEL=nara_occ_eco
-step clock-tree-start make --no-print-directory check-clock-tree TOP_DATABASE=build/nara_occ/5_2_eco.odb TOP_ESTIMATE=1
-step clock-tree-eco-placed make --no-print-directory check-clock-tree TOP_LEVEL=nara_occ_eco \
-  TOP_DATABASE=build/nara_occ_eco/4_eco_place.odb TOP_ESTIMATE=1
-step clock-range-placed make --no-print-directory check-clock-range \
-  CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/5_2_eco_estimated/arrivals.tsv \
-  CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/4_eco_place_estimated/arrivals.tsv
-step clock-range-routed make --no-print-directory check-clock-range \
-  CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/6_final/arrivals.tsv \
-  CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/6_final/arrivals.tsv
 step flat-timing-nara_occ_eco make --no-print-directory check-flat-timing TOP_LEVEL=nara_occ_eco
-step xprop-nara_occ_eco make --no-print-directory check-xprop TOP_LEVEL=nara_occ_eco
-step evict-binds-nara_occ_eco make --no-print-directory check-evict-binds-nara_occ_eco
-step picture-nara_occ_eco make --no-print-directory nara_occ_eco-picture
 
+# Gather the checks that ran beside
+wait $own_checks_pid
+cat $log_dir/own_checks.out
+if [ -f $log_dir/own_checks.results ]; then
+  mapfile -t own_results <$log_dir/own_checks.results
+  results+=("${own_results[@]}")
+  failed=$((failed + $(cat $log_dir/own_checks.failed)))
+else
+  results+=("own checks: no results, see $log_dir/own_checks.out")
+  failed=$((failed + 1))
+fi
 step_wait handoff
 
 echo
