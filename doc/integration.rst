@@ -259,7 +259,7 @@ enables are zero, so software must write ``control`` and commit again. ``status`
 
 ``cull_margin`` is a depth difference in the grid's 16-bit units. A request is then occluded only where its
 depth exceeds G + ``cull_margin`` in every cell of its box, so a larger margin culls less behind a stale grid.
-The margin travels with the enables of its commit and takes effect in the same cycle as ``cull_enable``; a
+The margin travels with the enables of its commit and takes effect in the same cycle as ``cull_enable``, and a
 margin of 0 gives release 1.1's results. Release 1.1 ignores bits 17:2 of a write to ``control`` and reads them
 as zero. In the bench's workload, a margin of 0x200 culled 1,802 of the 2,460 requests that a margin of 0
 culled, with the same 8,231 warp cycles.
