@@ -54,7 +54,9 @@ for level in occ_tile $top_level; do
         module=$top_module
         tile_liberty=build/occ_tile/occ_tile_SS.lib
     fi
-    LEVEL=$level MODULE=$module DATABASE=$database WORK=$work TILE_LIBERTY=$tile_liberty \
+    estimate=""
+    [ $level = occ_tile ] || estimate=${TOP_ESTIMATE:-}
+    LEVEL=$level MODULE=$module DATABASE=$database WORK=$work TILE_LIBERTY=$tile_liberty ESTIMATE=$estimate \
         timeout 600 openroad -no_init -exit -threads 4 scripts/checks/clock_tree_netlist.tcl > $work/write_$level.log 2>&1
     status=$?
     grep "^clock_tree:" $work/write_$level.log

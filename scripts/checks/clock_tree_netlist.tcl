@@ -19,8 +19,9 @@ write_verilog $work/$level.v
 puts "clock_tree: wrote $work/$level.v from $database"
 
 # Estimate the wires from placement when no extracted parasitics exist
+# ESTIMATE asks for them although extracted ones exist, to compare a placed database with a routed one
 set spef [file rootname $database].spef
-if {[file exists $spef]} {
+if {[file exists $spef] && !([info exists ::env(ESTIMATE)] && $::env(ESTIMATE) ne "")} {
     exit 0
 }
 source $platform_dir/setRC.tcl
