@@ -7,8 +7,11 @@ reset, configure and test the macro, and what the views that you receive rest on
 register map are in the Nara-OCC specification, and the ports' timing and handshakes in the Nara-OCC
 interface.
 
-This is release 1.1. Both levels of the macro are signed off. Every figure below comes from run r13, the
-release run (one ``make signoff`` from a clean checkout), unless it names another run.
+This is release 1.2, which adds ``cull_margin`` (see Register ring) to release 1.1 as a change on its routed
+top. The tile, the ports, the outline and the LEF are release 1.1's. Release 1.1 is signed off at both levels.
+Release 1.2's top is not: in run r14 it misses scan enable slew at SS and clock slew at TT at two ring clock
+leaves, which do not change its function or its views' pins. Figures name the run they come from: r13 is
+release 1.1's release run, r14 the run that built release 1.1 again and release 1.2 from a clean checkout.
 
 Views
 -----
@@ -20,8 +23,11 @@ other checks of the top, names another build folder. The views of release 1.2 ar
 database with ``HANDOFF_LEVEL=nara_occ_eco``, on the same tile. Their LEF must equal release 1.1's byte for
 byte, and ``make check-handoff HANDOFF_LEVEL=nara_occ_eco`` writes release 1.1's LEF from
 ``build/nara_occ/6_final.odb`` and fails unless the two are equal. The writer puts no date or tool version in
-the LEF, so no line is left out of the comparison. The ECO's database is not built yet. Both targets were run
-with a ``build/nara_occ_eco`` folder of links to r13's top files, and both passed.
+the LEF, so no line is left out of the comparison. In run r14 the views of release 1.2 were written from the
+change's database and passed ``make check-handoff``: the abstract equals release 1.1's byte for byte, every
+port is within 2.2 ps of flat timing at SS and 1.0 ps at FF (tolerance 10 ps), and no port misses setup or
+hold under the boundary SDC (the least hold is 14.0 ps at ``src_tready`` at FF in the view). The tables below
+are release 1.1's, from r13's databases.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +277,7 @@ The macro has 20 scan chains, and every flop is on one of them. ``scan_en`` high
 and opens every clock gate. Shift runs at 100 MHz on both clocks, with 40% of the 10 ns cycle outside the
 macro at the scan pins and at ``scan_en``.
 
-.. list-table:: Scan chains, run r13
+.. list-table:: Scan chains, release 1.2, run r14 (release 1.1 in parentheses)
    :header-rows: 1
 
    * - Chains
@@ -284,11 +290,11 @@ macro at the scan pins and at ``scan_en``.
      - lane tile ``u_lanek``
    * - 16, 17, 18
      - ``clk``
-     - 2,152, 2,149, 2,147
+     - 2,184, 2,165, 2,147 (2,152, 2,149, 2,147)
      - top
    * - 19
      - ``ring_clk``
-     - 1,073
+     - 1,137 (1,073)
      - ring node
 
 Timing views

@@ -451,6 +451,39 @@ the run reaches the stage that measures them.
      - 30,595
      - -
      - r13
+   * - r14
+     - occ_tile
+     - release 1.2 run: ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - -
+     - r14
+   * - r14
+     - nara_occ
+     - the same run, release 1.1's top, SIGNOFF PASS, every own check passes
+     - +5.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r14
+   * - r14
+     - nara_occ_eco
+     - the same run, release 1.2's change on the top, SIGNOFF FAIL (electrical, clocks)
+     - +7.8
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 31,047
+     - -
+     - r14
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

@@ -16,6 +16,25 @@ nara_occ,setup_slack_ns,0.005376
 nara_occ,synth_cells,30595
 nara_occ,timed_endpoints,41681
 nara_occ,wire_length_um,466726
+nara_occ_eco,bench_cull_margin,0
+nara_occ_eco,bench_evictions,4405
+nara_occ_eco,bench_frame_start_ns,431
+nara_occ_eco,bench_grid_valid_ns,9187
+nara_occ_eco,bench_occluded_fraction,1
+nara_occ_eco,bench_warp_cycles,8231
+nara_occ_eco,cell_area_um2,6194.53
+nara_occ_eco,core_area_um2,90256
+nara_occ_eco,die_area_um2,91560.1
+nara_occ_eco,excepted_endpoints,3766
+nara_occ_eco,exceptions,13
+nara_occ_eco,hold_slack_ns,0.004386
+nara_occ_eco,max_delays_ns,10.943
+nara_occ_eco,period_ns,0.943
+nara_occ_eco,power_mw,223.74
+nara_occ_eco,setup_slack_ns,0.00778
+nara_occ_eco,synth_cells,31027
+nara_occ_eco,timed_endpoints,42241
+nara_occ_eco,wire_length_um,502519
 occ_tile,bench_evictions,4405
 occ_tile,bench_frame_start_ns,431
 occ_tile,bench_grid_valid_ns,9187

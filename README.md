@@ -6,77 +6,80 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r13_nara_occ_final.png" width="260" alt="nara_occ routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
+<img src="runs/img/r14_nara_occ_eco_final.png" width="260" alt="nara_occ release 1.2 routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: release 1.1, signed off at both levels.** Every figure below comes from run r13, one `make signoff`
-from a clean checkout with an empty build folder, whose stages all ran the scripts of commit `8746bf0` (see
-runs/r13_release.rst), unless the table names another run. Both `occ_tile` and `nara_occ` read SIGNOFF PASS, and
-every check of the project passes on that run's databases: flat timing of both levels, the clock tree through both
-levels, scan shift, SLVT share, register placement, the four-state reset simulation and the hand-off views.
-With the release bars (`signoff run signoff/NAME.toml --release`) both levels read SIGNOFF PASS as well
-(occ_tile 28 passed, nara_occ 30 passed; run r13).
+**Status: release 1.2 (tag `v1.2`), run r14.** Release 1.2 adds a programmable depth margin to the cull test
+(`cull_margin`, register `control` bits 17:2) as an engineering change on release 1.1's routed top; release 1.1
+lacks it. Run r14 is one `make signoff` from a clean checkout with an empty build folder, restarted three times
+in the same folder as runs/r14_release12.rst records, at the scripts of `f700003`. It rebuilt release 1.1 and
+both of its levels read SIGNOFF PASS again. Release 1.2's top is routed with every start cell in place, and it
+passes the frozen, equivalence, RTL, timing, LVS, drop and bench checks, but reads SIGNOFF FAIL on two checks:
+scan enable slew at SS (0.381 ns at 84 pins, limit 0.32 ns) with one pin 0.06 fF over its capacitance limit,
+and clock slew at TT (277 ps at 30 pins of two ring clock leaves, limit 60 ps). Both are in `signoff/pending`
+with their causes. The change's script has a fix for each on `main` after `v1.2` (a scan enable buffer for the
+new registers, and new registers placed beside their leaf), not yet run through sign-off. So release 1.2 is not signed
+off; release 1.1 is. Figures come from run r14 unless the table names another run.
 
-| Target | Required | Measured | Run |
+| Target | Required | Release 1.1 (r14) | Release 1.2 (r14) |
 |---|---|---|---|
-| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps, extracted | r13 |
-| Core clock at SS, top | the same | setup +5.4 ps; hold at FF +4.1 ps, at SS +16.5 ps, at TT +9.8 ps, extracted | r13 |
-| Core clock, flat through both levels | the same | func: setup at SS +5.4 ps, hold at FF +4.1 ps; shift: setup +4,429.5 ps, hold +4.1 ps (FLAT_TIMING PASS) | r13 |
-| Warp time of one eye | at most 8,300 cycles (about 8,200) | 8,231 cycles | r13, bench `+test=workload` |
-| Evictions, workload | reported (DR-14) | 4,405 with 12 entries | r13, bench `+test=workload` |
-| Tile cells | 24,000 planned; 72,000 logic cells allowed (1.5 times the `cells` setting of 48,000, buffers and ties aside) | 26,610 after synthesis, 30,676 in the routed tile | r13 |
-| Top cells | 15,000 planned; 45,000 logic cells allowed (1.5 times the `cells` setting of 30,000, buffers and ties aside) | 30,595 after synthesis, 41,911 in the routed top, tiles excluded | r13 |
-| Outline at RTL freeze | tile at most 6,929 um2, top at most 91,561 um2 | 6,928.4 um2, 91,560.1 um2 | r13 |
-| Clock insertion delay | at most 595 ps from the corner pin | 576.1 ps over 34,624 flops of both levels, routed and extracted | r13 |
-| Clock skew | at most 100 ps | 94.7 ps over the same flops (CLOCK_TREE PASS) | r13 |
-| Clock slew | at most 60 ps at TT | top 31.3 ps, tile 50.3 ps, no pin over | r13 |
-| SLVT share | at most 28% of cells per level | tile 0.35%, top 0.45% | r13 |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.29% VDD, 0.24% VSS; top 1.91% VDD (tiles), 2.32% VSS (build bank 2's clock taps) | r13 |
-| Power over the workload's warp | reported | tile 10.6 mW; top with its eight tiles 223.7 mW: the tiles 84.9 mW, the twelve SRAMs 126.6 mW (an estimate: their typical Liberty views' power plus the specification's 5 or 7 mW each), the top's own cells 12.1 mW | r13 |
-| Register placement | each lane register within two rows of its site | 2.00 rows at worst, registers movable, on the routed tile; 3.0 rows without the bound (fails) | r13, r07e |
-| Scan shift | every chain flushes | top: 20 chains (16 through the tiles, whose 2 chains have 1,761 flops each), 64 pattern bits each, in place; tile alone the same | r13 |
-| Hand-off views | views match the layout; timing within a stated tolerance of flat timing | views PASS (outline, 287 pins, obstructions, GDS labels, netlist links with only the SRAMs unresolved); every port's setup and hold slack within 2.0 ps of flat timing at SS and FF in both modes (tolerance 10 ps, HANDOFF PASS) | r13 |
-| Coverage, mutants | 90% of lines and branches | tile 100% / 100%, top 99.2% / 98.5%; no surviving mutant | r13 |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` SIGNOFF PASS; `nara_occ` SIGNOFF PASS (30 passed) | r13 |
+| Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps | the same tile |
+| Core clock at SS, top | the same | setup +5.2 ps, hold at FF +3.3 ps, extracted | setup +7.8 ps, hold at FF +4.4 ps, extracted |
+| Core clock, flat through both levels | the same | func setup +5.2 ps, hold at FF +3.3 ps (FLAT_TIMING PASS) | func setup +7.8 ps, hold at FF +1.4 ps (FLAT_TIMING PASS) |
+| Warp time of one eye | at most 8,300 cycles | 8,231 cycles | 8,231 cycles at margin 0 and at 0x200 |
+| Top cells | 15,000 planned; 45,000 logic cells allowed | 41,659 in the routed top | 42,397 (1,275 added, 537 swept) |
+| Change's own targets | cells added at most 1,500, start cells moved 0, nets rerouted at most 3,000 | | 1,275 added, 0 start cells moved, 2,865 nets rerouted, 537 swept, 175 resized (goals PASS, frozen PASS) |
+| Clock insertion, skew | at most 595 ps, 100 ps | 575.5 ps, 93.7 ps over 34,624 flops | 575.7 ps, 91.1 ps over 34,672 flops; every arrival within r13's 481.4 to 576.1 ps |
+| Clock slew | at most 60 ps at TT | top 31.3 ps, tile 50.3 ps | 277.0 ps at 30 pins of two ring clock leaves (FAIL, pending) |
+| Slew, capacitance | Liberty's and the constraints' limits | no pin over | 84 scan enable pins at 0.381 ns (limit 0.32 ns), one pin 23.10 fF (limit 23.04 fF) (FAIL, pending) |
+| SLVT share | at most 28% of cells per level | tile 0.35%, top 0.45% | top 0.66% |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.29%; top 1.91% VDD, 2.32% VSS | 2.32% at the worse rail |
+| Power over the workload's warp | reported | 223.7 mW with the eight tiles (SRAMs 126.6 mW, an estimate) | 223.7 mW with the eight tiles (SRAMs an estimate) |
+| Scan shift | every chain flushes | 20 chains; top chains 2,152, 2,149, 2,147, 1,073 flops | 20 chains; top chains 2,184, 2,165, 2,147, 1,137 flops |
+| Coverage, mutants | 90% of lines and branches | top 99.2% / 98.5%, no surviving mutant | 99.2% / 98.5% on the patched copy, no surviving mutant |
+| Hand-off views | views match the layout; timing within a stated tolerance | release 1.1's views: HANDOFF PASS on r13's databases | views written from the change's database, LEF equal to release 1.1's, HANDOFF PASS |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS | `nara_occ_eco` SIGNOFF FAIL (electrical, clocks) |
+
+Release 1.1's top figures differ from run r13's (setup +5.4 ps, hold +4.1 ps, skew 94.7 ps), because the tool's
+cell mirroring at the end of the clock tree stage chose differently. Both runs are listed in runs/r14_release12.rst.
+The tree stage now mirrors in a session of its own and repeats r13 byte for byte. That change is on `main` after
+`v1.2`.
 
 ## What is closed and what is open
 
-Closed: the specification and the reference model, the RTL of both levels (frozen, with the changes after run
-r06d named in their commits), the bench (nine runs, which check the RTL's assertions on the crossbar's credits and
-FIFOs and on the fill reads, but not the bound checkers that compare modules, since the design check forbids binds),
-coverage and mutants at both levels, the constraints of the `func` and `shift` modes, the flow of both levels to
-GDS with an ECO stage of two rounds after routing, and `make signoff` in one run from a clean checkout (r13). Both
-levels are signed off, and the project's own checks pass on the same databases. The tile's lane registers move
-within their two-row limit, and the register check fails when the bound is taken away. The hand-off views build
-with `make handoff` and pass `make check-handoff` (see doc/integration.rst).
+Closed: the specification of release 1.2 and the reference model, the RTL of both levels (release 1.1, locked)
+with release 1.2's patches in `eco/` (RTL, model and cases, bench), the bench (twelve runs on the patched copy,
+nine on release 1.1), coverage and mutants on both, the constraints of the `func` and `shift` modes, the flow of
+both levels to GDS, the change's flow on the routed top (`mk/eco.mk`, `flow/nara_occ_eco/`), and `make signoff`
+for both releases in one run (r14). Release 1.1 is signed off at both levels in r14 as in r13. An independent
+bench written from the specification found no fault in the change (doc/design_review.rst, Release 1.2). The
+boundary SDC of the hand-off views now places the integrator's registers at the mean clock arrival, which took
+`src_tready` from -10.1 ps to +14.3 ps of hold at FF on r13's databases, and `make check-handoff` fails on any
+port that misses setup or hold. The bound checkers of tb/occ_evict_check.sv run in CI on release 1.1 and on the
+patched copy (`make check-evict-binds-LEVEL`), and pass.
 
 Open or thin:
-- the SRAMs' timing and power rest on the platform's typical-only views and the specification's figures, so
-  every SRAM path, the power and the drop are estimates, and LVS compares the SRAMs by their LEF pins;
-- skew through both levels keeps 5.3 ps to its limit, and hold at FF 4.1 ps, less than the 10 ps margin that
-  the closure aimed at;
-- at the boundary, `src_tready` keeps 14.3 ps of hold at FF against the mean clock arrival, the least of any
-  port, and the variation of the integrator's own clock branch must fit within it (r13's databases under the
-  corrected hand-off SDC, whose outside registers sit at the mean arrival, see doc/integration.rst, Timing
-  views);
-- the bound checkers of the crossbar and fill reads (tb/occ_evict_check.sv) do not run in the sign-off bench,
-  since its design check forbids binds. CI runs them in a Verilator build of the bench of its own, in all nine
-  runs, on the released RTL and on release 1.2's patched copy (`make check-evict-binds-nara_occ`,
-  `make check-evict-binds-nara_occ_eco`).
-
-The steered bench case takes 13,458 cycles for its 8,192 beats after the crossbar change (16,289 before), and the
-workload 8,231 cycles.
+- release 1.2's top reads SIGNOFF FAIL in r14 on scan enable slew and one capacitance pin (electrical) and on
+  clock slew at TT at two ring clock leaves (clocks); both causes are found and their fixes are in the change's
+  script on `main` after `v1.2`, not yet run through sign-off (`signoff/pending`, runs/r14_release12.rst);
+- release 1.2's clock arrivals lie within run r13's range, but four lane 4 FIFO registers are 0.2 ps later than
+  the latest of r14's own release 1.1 (575.7 against 575.5 ps), so the same-run check fails by that much;
+- the margin that the enables-only transfer brings after a core reset cannot be seen at the ports, so neither
+  bench checks it there;
+- the SRAMs' timing and power rest on typical-only views and the specification's figures, so every SRAM path,
+  the power and the drop are estimates, and LVS compares the SRAMs by their LEF pins;
+- release 1.1's skew keeps 6.3 ps (r14) to 5.3 ps (r13) to its limit, and hold at FF 3.3 to 4.1 ps;
+- `src_tready` keeps 14.3 ps of hold at FF against the mean clock arrival at the boundary, and the integrator's
+  own clock branch must fit in it.
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`. It holds the RTL, bench, constraints and flow with which run r13 built
-and judged both levels, the run's record (runs/r13_release.rst), the integration notes (doc/integration.rst)
-and the hand-off views' scripts. The views themselves are built, not committed: `make handoff` writes GDS, LEF,
-Liberty of both modes at SS, TT and FF, the boundary SDC, the netlists and the SPEF of both levels into
-`build/handoff/` from the routed databases. Both levels are signed off.
+Release 1.2 is the commit tagged `v1.2`, at which run r14 built release 1.1 and the change (runs/r14_release12.rst).
+Its top is not signed off (see above), its hand-off views come from the change's database, and its LEF equals
+release 1.1's.
 
-Release 1.0 (tag `v1.0`, run r12, runs/r12_release.rst) had the same RTL. Its top was not signed off: hold at FF
-missed by 0.43 ps at two SRAM inputs and clock slew at TT by 1.4 ps at one hole fill leaf, and its hand-off views
-gave each output one arc for setup and hold.
+Release 1.1 (tag `v1.1`, run r13, runs/r13_release.rst) is signed off at both levels. It lacks `cull_margin`.
+Release 1.0 (tag `v1.0`, run r12) had the same RTL; its top missed hold at FF by 0.43 ps and clock slew at TT by
+1.4 ps.
 
 ## RTL freeze
 
@@ -101,9 +104,10 @@ the released RTL and on release 1.2's copy, the flow of both levels through deta
 placed tile's abstract), the early sign-off of both levels on their placed databases, the floorplan and scan
 check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
 
-`make signoff` builds both levels to GDS from the checkout, runs `signoff run` on each level, the tile first,
-then the project's own checks on the routed databases, and last writes and checks the hand-off views. It runs
-outside CI: about 3.5 hours on 7 threads (runs r12, r13).
+`make signoff` builds both levels of release 1.1 to GDS from the checkout and then release 1.2's change on the
+routed top, runs `signoff run` on the tile, then on both tops side by side, the project's own checks on both tops
+beside them, and writes and checks the hand-off views from the change's database. It runs outside CI: about
+3.5 hours for release 1.1 and another 1.5 hours for the change on 7 threads (runs r13, r14).
 
 | Command | Result |
 |---|---|
@@ -112,6 +116,8 @@ outside CI: about 3.5 hours on 7 threads (runs r12, r13).
 | `make occ_tile-finish`, `make occ_tile-views` | the tile's clock tree, global and detailed routing (`-global_route`, `-route`), GDS, netlist, SPEF, and its views from the routed tile |
 | `signoff run signoff/occ_tile.toml` | the tile's whole sign-off run |
 | `make nara_occ-detail_place`, `make nara_occ-finish` | the same for the top, on the routed tile's views |
+| `make nara_occ_eco-finish` | release 1.2: the patched sources' copy, synthesis, the comparison with release 1.1's netlist, the change on the routed top, the release's ECO rounds and finishing, in `build/nara_occ_eco/` |
+| `signoff run signoff/nara_occ_eco.toml` | the change's whole sign-off run, with its frozen table against release 1.1's routed top |
 | `make nara_occ-power-sources` | writes the top's bump feed points to `signoff/nara_occ.power.toml` |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes at SS, TT and FF, boundary SDC, netlists and SPEF of both levels, from the routed databases (`HANDOFF_DEPS="occ_tile-views nara_occ-finish"` builds those first) |
 | `make check-handoff` | the views against the routed DEF, the GDS, release 1.1's LEF and flat timing, and every port's setup and hold under the boundary SDC (`HANDOFF_LEVEL=nara_occ_eco` for release 1.2's views, as for `make handoff`; it follows `TOP_LEVEL` unless given) |
