@@ -425,6 +425,7 @@ proc flop_clock_port {inst} {
 
 set scan_changes {}
 set scan_enable_groups {}
+set scan_enable_net {}
 foreach entry $new_flops {
     lassign $entry inst clock
     set port [flop_clock_port $inst]
@@ -464,7 +465,14 @@ foreach entry $new_flops {
     set chain_net [$next_input getNet]
     connect [$inst findITerm SI] $chain_net
     connect $next_input [[$inst findITerm QN] getNet]
-    dict lappend scan_enable_groups [[[$neighbour findITerm SE] getNet] getName] $inst
+    # A neighbour that is itself new takes its scan enable from the net it was given
+    if {[dict exists $scan_enable_net $neighbour]} {
+        set enable_name [dict get $scan_enable_net $neighbour]
+    } else {
+        set enable_name [[[$neighbour findITerm SE] getNet] getName]
+    }
+    dict set scan_enable_net $inst $enable_name
+    dict lappend scan_enable_groups $enable_name $inst
     set name [$inst getName]
     dict set chains $chain [linsert $members [expr {$index + 1}] $name]
     lappend scan_changes [list $name $chain $flop]
