@@ -371,6 +371,7 @@ foreach entry $new_flops {
             if {$best eq "" || $distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
+                set best_place [[$sink getInst] getLocation]
             }
         }
     }
@@ -379,6 +380,11 @@ foreach entry $new_flops {
     }
     dict incr leaf_added [$best getName]
     connect [$inst findITerm CLK] $best
+
+    # Move the register beside that sink, so that the leaf's wiring grows little
+    # Placed by its data alone, a ring register landed up to 45 um from its leaf, and two ring clock leaves
+    # grew from about 32 to 187 um of wire, with 277 ps of clock slew at TT (run r14).
+    $inst setLocation {*}$best_place
     lappend clock_changes [list [$inst getName] [$best getName] [format %.1f [expr {double($best_distance) / $dbu}]]]
 }
 
