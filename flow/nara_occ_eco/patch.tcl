@@ -371,6 +371,7 @@ foreach entry $new_flops {
             if {$best eq "" || $distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
+                set best_place [[$sink getInst] getLocation]
             }
         }
     }
@@ -379,6 +380,11 @@ foreach entry $new_flops {
     }
     dict incr leaf_added [$best getName]
     connect [$inst findITerm CLK] $best
+
+    # Move the register beside that sink, so that the leaf's wiring grows little
+    # Placed by its data alone, a ring register landed up to 45 um from its leaf, and two ring clock leaves
+    # grew from about 32 to 187 um of wire, with 277 ps of clock slew at TT (run r14).
+    $inst setLocation {*}$best_place
     lappend clock_changes [list [$inst getName] [$best getName] [format %.1f [expr {double($best_distance) / $dbu}]]]
 }
 
@@ -424,6 +430,8 @@ proc flop_clock_port {inst} {
 }
 
 set scan_changes {}
+set scan_enable_groups {}
+set scan_enable_net {}
 foreach entry $new_flops {
     lassign $entry inst clock
     set port [flop_clock_port $inst]
@@ -463,11 +471,42 @@ foreach entry $new_flops {
     set chain_net [$next_input getNet]
     connect [$inst findITerm SI] $chain_net
     connect $next_input [[$inst findITerm QN] getNet]
-    connect [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
+    # A neighbour that is itself new takes its scan enable from the net it was given
+    if {[dict exists $scan_enable_net $neighbour]} {
+        set enable_name [dict get $scan_enable_net $neighbour]
+    } else {
+        set enable_name [[[$neighbour findITerm SE] getNet] getName]
+    }
+    dict set scan_enable_net $inst $enable_name
+    dict lappend scan_enable_groups $enable_name $inst
     set name [$inst getName]
     dict set chains $chain [linsert $members [expr {$index + 1}] $name]
     lappend scan_changes [list $name $chain $flop]
 }
+
+# Give the new registers on each scan enable net a buffer of their own
+# On their neighbours' nets directly, 84 scan enable pins read 0.38 ns of slew at SS against 0.32 ns in a
+# trial; with a buffer each net gains one load.
+set index 0
+dict for {net_name insts} $scan_enable_groups {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${prefix}_scan_enable_$index]
+    set output [odb::dbNet_create $block ${prefix}_scan_enable_${index}_net]
+    connect [$buffer findITerm A] [$block findNet $net_name]
+    connect [$buffer findITerm Y] $output
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        connect [$inst findITerm SE] $output
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    incr index
+}
+puts "eco_patch: $index scan enable buffers"
 
 # Write the chain table with the new registers in place
 set channel [open $build/scan_chains.tsv w]
