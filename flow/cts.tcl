@@ -55,7 +55,24 @@ set_dont_use [concat $dont_use_cells $post_tree_dont_use]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 legalize
-optimize_mirroring
+
+# Mirror the cells in a session of its own
+# In this session optimize_mirroring turned one or two cells differently from run to run (a ring clock buffer and
+# a hold buffer on release run r13's placement), and the other turn of that ring clock buffer changed the top's
+# whole global route in a clean build of release 1.1. A session that has read only the database repeats its
+# choices, so the cells are mirrored on a copy there and turned here from its list.
+write_db $build/4_cts_legal.odb
+exec env MIRROR_SOURCE=4_cts_legal openroad -no_init -exit flow/mirror.tcl > $build/logs/4_cts_mirror.log 2>@1
+set channel [open $build/4_cts_legal.orients r]
+while {[gets $channel line] >= 0} {
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+}
+close $channel
+file delete $build/4_cts_legal.odb $build/4_cts_legal.orients
+puts [exec tail -n 1 $build/logs/4_cts_mirror.log]
 check_placement -verbose
 
 # Join the new cells to the supplies

@@ -4,7 +4,7 @@ BACKEND_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/l
 
 # Clock tree and repair after it
 %-cts: %-detail_place FORCE
-	$(RUN) $* cts build/$*/4_cts.odb build/$*/3_place.odb flow/cts.tcl flow/$*/cts.tcl \
+	$(RUN) $* cts build/$*/4_cts.odb build/$*/3_place.odb flow/cts.tcl flow/mirror.tcl flow/$*/cts.tcl \
 	    constraints/$*.func.sdc $(BACKEND_COMMON) flow/$*/config.tcl $(views_$*) -- $(OPENROAD) flow/cts.tcl
 
 # Global routing with repair, then detailed routing
