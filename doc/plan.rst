@@ -491,7 +491,11 @@ The change is made in these steps, each a script:
 4. Each new register hangs on the nearest leaf net of its own clock gate or clock root, never on a net that
    feeds a clock gate. A leaf takes at most half its own number of registers again (four at least), so that
    its delay moves little. Each new register joins the scan chain of its clock after the nearest register that
-   is not a synchronizer's first stage, and takes that register's scan enable.
+   is not a synchronizer's first stage. After run r14 (release 1.2) two rules were added: each new register is
+   placed beside the nearest register of the leaf it joins, since two ring clock leaves had grown from about 32
+   to 187 um of wire there (277 ps of clock slew at TT), and the new registers on each scan enable net get one
+   buffer of their own, since taking their neighbours' nets had left 84 scan enable pins at 0.381 ns of slew
+   (limit 0.32 ns). Neither rule has been through a sign-off run yet.
 5. The nets whose pins changed are routed again. Every other clock net is held as special wiring while the
    router works and is put back from a copy afterwards, and the stage fails if one differs from its copy or if
    the router leaves a marker.
