@@ -12,6 +12,66 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
 
+# Find the start's signal nets that stand near a capacitance or slew limit, on the start's own parasitics at SS
+# The router reroutes neighbours of the new wires, and in run r14 it lengthened the net of
+# u_cull_port/_1122_/Y, 22.97 fF at FF in release 1.1 against its limit of 23.04, to 23.10. These nets keep
+# their wiring like the clock nets below: within 5% of the capacitance limit (SS reads about 2% under FF) or
+# within 10% of the slew limit. The parasitics are the release's ECO stage's output beside the start database,
+# which make hashes for this stage.
+read_spef [file rootname $start].spef
+proc limit_rows {check} {
+    set rows {}
+    set in_table 0
+    set file $::build/reports/eco_start[string map {- _} $check].rpt
+    report_check_types $check -max_count 5000 > $file
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
+        if {[string match "---*" $line]} {
+            set in_table 1
+            continue
+        }
+        if {!$in_table || [string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^max } $line]} {
+            set in_table 0
+            continue
+        }
+        if {![regexp {^(\S+)\s+(-?[0-9.e+-]+)\s+(-?[0-9.e+-]+)\s+(-?[0-9.e+-]+)( \(\w+\))?\s*$} $line -> pin limit value slack]} {
+            error "eco_patch: cannot read the $check line: $line"
+        }
+        lappend rows [list $pin $limit $value $slack]
+    }
+    if {[llength $rows] == 0} {
+        error "eco_patch: report_check_types $check gave no rows"
+    }
+    return $rows
+}
+set near_limit {}
+foreach {check share} {-max_capacitance 0.05 -max_slew 0.10} {
+    set rows [limit_rows $check]
+    foreach row $rows {
+        lassign $row pin limit value slack
+        if {$slack >= $share * $limit} {
+            continue
+        }
+        set sta_pin [sta::find_pin $pin]
+        if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+            error "eco_patch: no pin $pin"
+        }
+        set net [[sta::sta_to_db_pin $sta_pin] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set near_limit [$net getName] [list $pin $check $limit $value]
+        }
+    }
+    if {[lindex $rows end 3] < $share * [lindex $rows end 1]} {
+        error "eco_patch: the $check report ends inside the margin, so more pins may stand near the limit"
+    }
+}
+puts "eco_patch: [dict size $near_limit] start signal nets near a capacitance or slew limit keep their wiring"
+
 # Names from the synthesized netlist carry bus brackets, which the database escapes
 proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -608,15 +668,17 @@ close $channel
 write_db $build/4_eco_place.odb
 puts "eco_patch: placed, wrote $build/4_eco_place.odb"
 
-# Keep a copy of every clock net's wiring, to show afterwards which nets were routed again
+# Keep a copy of the wiring of every clock net and near-limit net that gains no pin, to show afterwards that
+# the router left it alone
 # The copies belong to no net, which the database warns of at every step.
 suppress_message ODB 62
-set clock_copies {}
+set held_copies {}
 dict for {name flag} $changed_nets {
     set changed($name) 1
 }
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [info exists changed([$net getName])]} {
+    if {([$net getSigType] ne "CLOCK" && ![dict exists $near_limit [$net getName]])
+        || [info exists changed([$net getName])]} {
         continue
     }
     set wire [$net getWire]
@@ -625,7 +687,7 @@ foreach net [$block getNets] {
     }
     set copy [odb::dbWire_create $block]
     $copy append $wire
-    lappend clock_copies $net $copy
+    lappend held_copies $net $copy
 }
 
 # Route the changed nets again
@@ -642,10 +704,13 @@ foreach name [dict keys $changed_nets] {
 puts "eco_patch: [dict size $changed_nets] nets to route"
 global_route -end_incremental -congestion_report_file $build/reports/eco_patch_congestion.rpt
 
-# Hold the other clock nets as fixed special wiring while the router works
+# Hold those nets as fixed special wiring while the router works
 # The detailed router rips up neighbours of new wires, clock nets among them (4 leaf nets in a trial), and
 # ignores wire types and dont_touch. It leaves special nets alone and routes around their shapes.
 proc hold_net {net} {
+    if {[$net getWire] eq "NULL"} {
+        error "eco_patch: [$net getName] lost its wiring before detailed routing"
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -693,7 +758,7 @@ proc release_net {net} {
 }
 
 set held_guides {}
-foreach {net copy} $clock_copies {
+foreach {net copy} $held_copies {
     hold_net $net
 }
 
@@ -703,12 +768,12 @@ foreach access_point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $access_point
 }
 detailed_route -output_drc $build/reports/eco_patch_drc.rpt -drc_report_iter_step 10 -verbose 1
-foreach {net copy} $clock_copies {
+foreach {net copy} $held_copies {
     release_net $net
 }
 
 # Put the held nets' wiring back from the copies, since the router drops the wires of special nets
-foreach {net copy} $clock_copies {
+foreach {net copy} $held_copies {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -717,7 +782,7 @@ foreach {net copy} $clock_copies {
     $wire append $copy
 }
 
-# Compare the held clock nets with their copies
+# Compare the held nets with their copies
 proc wire_data {wire} {
     set data {}
     for {set index 0} {$index < [$wire length]} {incr index} {
@@ -726,7 +791,7 @@ proc wire_data {wire} {
     return $data
 }
 set moved {}
-foreach {net copy} $clock_copies {
+foreach {net copy} $held_copies {
     set wire [$net getWire]
     if {$wire eq "NULL" || [wire_data $wire] ne [wire_data $copy]} {
         lappend moved [$net getName]
@@ -738,17 +803,22 @@ puts $channel "nets routed again [dict size $changed_nets]"
 foreach name [lsort [dict keys $changed_nets]] {
     puts $channel "  $name"
 }
-puts $channel "held clock nets [expr {[llength $clock_copies] / 2}], routed as special wiring and put back from\
-    their copies, differing from them [llength $moved]"
+puts $channel "held nets [expr {[llength $held_copies] / 2}] (clock nets and near-limit signal nets), routed as\
+    special wiring and put back from their copies, differing from them [llength $moved]"
 foreach name $moved {
     puts $channel "  $name"
 }
+puts $channel "near-limit signal nets of the start [dict size $near_limit] (pin, check, limit, value at SS), routed again\
+    where the change gave them a pin:"
+dict for {name entry} $near_limit {
+    puts $channel "  $name [join $entry] [expr {[info exists changed($name)] ? {routed again} : {held}}]"
+}
 close $channel
 write_db $build/5_route.odb
-puts "eco_patch: [llength $moved] held clock nets changed, wrote $build/5_route.odb in\
+puts "eco_patch: [llength $moved] held nets changed, wrote $build/5_route.odb in\
     [expr {[clock seconds] - $stage_start}] s"
 if {[llength $moved]} {
-    error "eco_patch: [llength $moved] clock nets that gained no pin differ from their copies"
+    error "eco_patch: [llength $moved] held nets that gained no pin differ from their copies"
 }
 
 # Stop on any routing rule marker that the router left
