@@ -31,7 +31,8 @@ nara_occ_eco-compare: nara_occ_eco-synth nara_occ-synth FORCE
 nara_occ_eco-route: nara_occ_eco-compare nara_occ-eco FORCE
 	$(RUN) nara_occ_eco route build/nara_occ_eco/5_route.odb build/nara_occ/5_2_eco.odb build/nara_occ/scan_chains.tsv \
 	    build/nara_occ_eco/eco_patch.edits flow/nara_occ_eco/patch.tcl flow/route_layers.tcl $(ECO_FLOW) \
-	    $(COMMON) $(ECO_VIEWS) -- env ECO_START=build/nara_occ/5_2_eco.odb $(OPENROAD) flow/nara_occ_eco/patch.tcl
+	    scripts/eco/route.sh $(COMMON) $(ECO_VIEWS) \
+	    -- env ECO_START=build/nara_occ/5_2_eco.odb OPENROAD="$(OPENROAD)" scripts/eco/route.sh
 
 # The release's rounds for timing, slew and hold, then its finishing step
 eco_rounds_nara_occ_eco := $(eco_rounds_nara_occ)

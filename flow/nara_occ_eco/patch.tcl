@@ -676,8 +676,32 @@ set held_copies {}
 dict for {name flag} $changed_nets {
     set changed($name) 1
 }
+
+# An unchanged net on which an earlier try of this stage stopped keeps its wiring too
+# The router rips up neighbours of its new wires and stops when one of them has a pin without an access point
+# (DRT-1231), on pins beside held clock wiring. scripts/eco/route.sh lists each such pin and runs the stage
+# again.
+set unreachable {}
+set pins_file $build/eco_unreachable_pins.txt
+if {[file exists $pins_file]} {
+    set channel [open $pins_file r]
+    while {[gets $channel pin] >= 0} {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+            error "eco_patch: no pin $pin, which an earlier try listed"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[info exists changed([$net getName])]} {
+            error "eco_patch: the router found no access point at $pin, on the changed net [$net getName]"
+        }
+        dict set unreachable [$net getName] $pin
+    }
+    close $channel
+}
 foreach net [$block getNets] {
-    if {([$net getSigType] ne "CLOCK" && ![dict exists $near_limit [$net getName]])
+    if {([$net getSigType] ne "CLOCK" && ![dict exists $near_limit [$net getName]]
+         && ![dict exists $unreachable [$net getName]])
         || [info exists changed([$net getName])]} {
         continue
     }
@@ -767,6 +791,7 @@ foreach {net copy} $held_copies {
 foreach access_point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $access_point
 }
+
 detailed_route -output_drc $build/reports/eco_patch_drc.rpt -drc_report_iter_step 10 -verbose 1
 foreach {net copy} $held_copies {
     release_net $net
@@ -803,10 +828,14 @@ puts $channel "nets routed again [dict size $changed_nets]"
 foreach name [lsort [dict keys $changed_nets]] {
     puts $channel "  $name"
 }
-puts $channel "held nets [expr {[llength $held_copies] / 2}] (clock nets and near-limit signal nets), routed as\
+puts $channel "held nets [expr {[llength $held_copies] / 2}] (clock nets, near-limit and listed signal nets), routed as\
     special wiring and put back from their copies, differing from them [llength $moved]"
 foreach name $moved {
     puts $channel "  $name"
+}
+puts $channel "nets held since an earlier try stopped on a pin of theirs without access point [dict size $unreachable]:"
+dict for {name pin} $unreachable {
+    puts $channel "  $name $pin"
 }
 puts $channel "near-limit signal nets of the start [dict size $near_limit] (pin, check, limit, value at SS), routed again\
     where the change gave them a pin:"
