@@ -686,6 +686,9 @@ set pins_file $build/eco_unreachable_pins.txt
 if {[file exists $pins_file]} {
     set channel [open $pins_file r]
     while {[gets $channel pin] >= 0} {
+        if {[string match "inputs *" $pin]} {
+            continue
+        }
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
@@ -843,6 +846,14 @@ dict for {name entry} $near_limit {
     puts $channel "  $name [join $entry] [expr {[info exists changed($name)] ? {routed again} : {held}}]"
 }
 close $channel
+
+# Drop the access points that this router derived around the held wiring, so that the router of the release's
+# ECO rounds derives them afresh with every net free
+# Kept, they leave pins beside held clock wiring without an access point, and the rounds' router stopped on one
+# of them (DRT-1231 at u_ring_node/status_shadow[42]$_SDFFE_PN0P_/SE, in the clean run after r14).
+foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+}
 write_db $build/5_route.odb
 puts "eco_patch: [llength $moved] held nets changed, wrote $build/5_route.odb in\
     [expr {[clock seconds] - $stage_start}] s"
