@@ -581,69 +581,137 @@ dict for {chain members} $chains {
 close $channel
 
 # Legalize the new cells with every start cell locked
-set status {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_insts $inst] < 0} {
-        dict set status $inst [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+# The new cells keep off the sites under clock wiring on M1 and M2: a clock net keeps its wires through the
+# change, so a new cell under them could lose the way to its pins (a short of a new net with a hole fill clock
+# leaf on M2 in a trial). They keep off the boxes in extra too.
+proc legalize_new {extra} {
+    global block new_insts dbu
+    set moving {}
+    foreach inst $new_insts {
+        dict set moving $inst 1
+    }
+    set status {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $moving $inst]} {
+            dict set status $inst [$inst getPlacementStatus]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
         }
     }
-}
-
-# Keep the new cells off the sites under clock wiring on M1 and M2
-# A clock net keeps its wires through the change, so a new cell under them could lose the way to its pins (a
-# short of a new net with a hole fill clock leaf on M2 in a trial).
-set x_min 1e12
-set y_min 1e12
-set x_max -1e12
-set y_max -1e12
-foreach inst $new_insts {
-    lassign [$inst getLocation] x y
-    set x_min [expr {min($x_min, $x)}]
-    set y_min [expr {min($y_min, $y)}]
-    set x_max [expr {max($x_max, $x)}]
-    set y_max [expr {max($y_max, $y)}]
-}
-set reach [expr {50 * $dbu}]
-set blockages {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-        continue
+    set x_min 1e12
+    set y_min 1e12
+    set x_max -1e12
+    set y_max -1e12
+    foreach inst $new_insts {
+        lassign [$inst getLocation] x y
+        set x_min [expr {min($x_min, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_max [expr {max($y_max, $y)}]
     }
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $itr begin [$net getWire]
-    while {[$itr getNextPath $path]} {
-        while {[$itr getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+    set reach [expr {50 * $dbu}]
+    set blockages {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set itr [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+                        continue
+                    }
+                } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
                     continue
                 }
-            } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
-                continue
+                if {[$shape xMax] < $x_min - $reach || [$shape xMin] > $x_max + $reach
+                    || [$shape yMax] < $y_min - $reach || [$shape yMin] > $y_max + $reach} {
+                    continue
+                }
+                lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax]]
             }
-            if {[$shape xMax] < $x_min - $reach || [$shape xMin] > $x_max + $reach
-                || [$shape yMax] < $y_min - $reach || [$shape yMin] > $y_max + $reach} {
-                continue
-            }
-            lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
+    foreach box $extra {
+        lappend blockages [odb::dbBlockage_create $block {*}$box]
+    }
+    puts "eco_patch: [llength $blockages] clock wire shapes and [llength $extra] closed pins' boxes kept free of\
+        new cells"
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+    check_placement -verbose
+    global_connect
 }
-puts "eco_patch: [llength $blockages] clock wire shapes kept free of new cells"
-detailed_placement
-foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
+legalize_new {}
+
+# Keep the new cells away from start cells whose pins they close
+# A new cell beside a start cell can leave one of its pins without an access point, and the router stops when it
+# rips up that pin's net (DRT-1231 at u_ring_node/status_shadow[42]$_SDFFE_PN0P_/SE, a new register in the row
+# below, in the release's ECO rounds of the clean run after r14). After each legalization the pins' access is
+# derived; a start cell with such a pin and a new cell within a row of it gets a box over it and the rows either
+# side, and the new cells are legalized again.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set closed_boxes {}
+for {set pass 1} {1} {incr pass} {
+    pin_access
+    set closed {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_insts $inst] >= 0 || ![[$inst getMaster] isCoreAutoPlaceable]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$iterm getPrefAccessPoints]] == 0} {
+                lappend closed $inst
+                break
+            }
+        }
+    }
+    foreach access_point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+    }
+    set near 0
+    foreach inst $closed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $dbu}]
+        set x1 [expr {[$box xMax] + $dbu}]
+        set y0 [expr {[$box yMin] - $row_height}]
+        set y1 [expr {[$box yMax] + $row_height}]
+        foreach new $new_insts {
+            set other [$new getBBox]
+            if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+                lappend closed_boxes [list [$box xMin] $y0 [$box xMax] $y1]
+                puts "eco_patch: access pass $pass, [$inst getName] has a pin without access point beside\
+                    [$new getName]"
+                incr near
+                break
+            }
+        }
+    }
+    puts "eco_patch: access pass $pass, [llength $closed] start cells with a pin without access point, $near of\
+        them beside a new cell"
+    if {$near == 0} {
+        break
+    }
+    if {$pass == 4} {
+        error "eco_patch: start cells beside new cells still have pins without access point after $pass passes"
+    }
+    legalize_new $closed_boxes
 }
-dict for {inst placement} $status {
-    $inst setPlacementStatus $placement
-}
-check_placement -verbose
-global_connect
 
 # Report where the new cells went
 set channel [open $build/reports/eco_patch.rpt w]
