@@ -28,9 +28,11 @@ nara_occ_eco-compare: nara_occ_eco-synth nara_occ-synth FORCE
 	                  --out build/nara_occ_eco/eco_patch.edits --report build/nara_occ_eco/reports/eco_compare.rpt'
 
 # The cones on the released top's routed database before fill, placed, legalized and routed
+# build/nara_occ_eco/eco_reroute_pins.txt lists the pins on which the ECO rounds' router stopped (scripts/eco/rounds.sh)
 nara_occ_eco-route: nara_occ_eco-compare nara_occ-eco FORCE
+	@touch build/nara_occ_eco/eco_reroute_pins.txt
 	$(RUN) nara_occ_eco route build/nara_occ_eco/5_route.odb build/nara_occ/5_2_eco.odb build/nara_occ/scan_chains.tsv \
-	    build/nara_occ_eco/eco_patch.edits flow/nara_occ_eco/patch.tcl flow/route_layers.tcl $(ECO_FLOW) \
+	    build/nara_occ_eco/eco_patch.edits build/nara_occ_eco/eco_reroute_pins.txt flow/nara_occ_eco/patch.tcl flow/route_layers.tcl $(ECO_FLOW) \
 	    scripts/eco/route.sh $(COMMON) $(ECO_VIEWS) \
 	    -- env ECO_START=build/nara_occ/5_2_eco.odb OPENROAD="$(OPENROAD)" scripts/eco/route.sh
 
@@ -40,7 +42,7 @@ nara_occ_eco-eco: nara_occ_eco-route FORCE
 	$(RUN) nara_occ_eco eco build/nara_occ_eco/5_2_eco.odb build/nara_occ_eco/5_route.odb flow/eco.tcl flow/eco_apply.tcl \
 	    flow/eco_report.tcl flow/common/eco_report.tcl flow/nara_occ/eco.tcl flow/route_layers.tcl \
 	    scripts/flow/hold_classes.tcl $(ECO_FLOW) $(BACKEND_COMMON) $(ECO_VIEWS) \
-	    -- sh -c 'for round in $$(seq 1 $(eco_rounds_nara_occ_eco)); do ECO_ROUNDS=$(eco_rounds_nara_occ_eco) ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; done'
+	    scripts/eco/rounds.sh -- env OPENROAD="$(OPENROAD)" scripts/eco/rounds.sh $(eco_rounds_nara_occ_eco)
 
 nara_occ_eco-finish: nara_occ_eco-eco occ_tile-finish FORCE
 	$(RUN) nara_occ_eco finish build/nara_occ_eco/6_final.gds build/nara_occ_eco/5_2_eco.odb flow/finish.tcl \

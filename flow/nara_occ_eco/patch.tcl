@@ -581,137 +581,69 @@ dict for {chain members} $chains {
 close $channel
 
 # Legalize the new cells with every start cell locked
-# The new cells keep off the sites under clock wiring on M1 and M2: a clock net keeps its wires through the
-# change, so a new cell under them could lose the way to its pins (a short of a new net with a hole fill clock
-# leaf on M2 in a trial). They keep off the boxes in extra too.
-proc legalize_new {extra} {
-    global block new_insts dbu
-    set moving {}
-    foreach inst $new_insts {
-        dict set moving $inst 1
-    }
-    set status {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $moving $inst]} {
-            dict set status $inst [$inst getPlacementStatus]
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
+set status {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_insts $inst] < 0} {
+        dict set status $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
-    set x_min 1e12
-    set y_min 1e12
-    set x_max -1e12
-    set y_max -1e12
-    foreach inst $new_insts {
-        lassign [$inst getLocation] x y
-        set x_min [expr {min($x_min, $x)}]
-        set y_min [expr {min($y_min, $y)}]
-        set x_max [expr {max($x_max, $x)}]
-        set y_max [expr {max($y_max, $y)}]
-    }
-    set reach [expr {50 * $dbu}]
-    set blockages {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set itr [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        $itr begin [$net getWire]
-        while {[$itr getNextPath $path]} {
-            while {[$itr getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
-                        continue
-                    }
-                } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
-                    continue
-                }
-                if {[$shape xMax] < $x_min - $reach || [$shape xMin] > $x_max + $reach
-                    || [$shape yMax] < $y_min - $reach || [$shape yMin] > $y_max + $reach} {
-                    continue
-                }
-                lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] \
-                    [$shape yMax]]
-            }
-        }
-    }
-    foreach box $extra {
-        lappend blockages [odb::dbBlockage_create $block {*}$box]
-    }
-    puts "eco_patch: [llength $blockages] clock wire shapes and [llength $extra] closed pins' boxes kept free of\
-        new cells"
-    detailed_placement
-    foreach blockage $blockages {
-        odb::dbBlockage_destroy $blockage
-    }
-    dict for {inst placement} $status {
-        $inst setPlacementStatus $placement
-    }
-    check_placement -verbose
-    global_connect
 }
-legalize_new {}
 
-# Keep the new cells away from start cells whose pins they close
-# A new cell beside a start cell can leave one of its pins without an access point, and the router stops when it
-# rips up that pin's net (DRT-1231 at u_ring_node/status_shadow[42]$_SDFFE_PN0P_/SE, a new register in the row
-# below, in the release's ECO rounds of the clean run after r14). After each legalization the pins' access is
-# derived; a start cell with such a pin and a new cell within a row of it gets a box over it and the rows either
-# side, and the new cells are legalized again.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set closed_boxes {}
-for {set pass 1} {1} {incr pass} {
-    pin_access
-    set closed {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_insts $inst] >= 0 || ![[$inst getMaster] isCoreAutoPlaceable]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$iterm getPrefAccessPoints]] == 0} {
-                lappend closed $inst
-                break
-            }
-        }
-    }
-    foreach access_point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $access_point
-    }
-    set near 0
-    foreach inst $closed {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $dbu}]
-        set x1 [expr {[$box xMax] + $dbu}]
-        set y0 [expr {[$box yMin] - $row_height}]
-        set y1 [expr {[$box yMax] + $row_height}]
-        foreach new $new_insts {
-            set other [$new getBBox]
-            if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
-                lappend closed_boxes [list [$box xMin] $y0 [$box xMax] $y1]
-                puts "eco_patch: access pass $pass, [$inst getName] has a pin without access point beside\
-                    [$new getName]"
-                incr near
-                break
-            }
-        }
-    }
-    puts "eco_patch: access pass $pass, [llength $closed] start cells with a pin without access point, $near of\
-        them beside a new cell"
-    if {$near == 0} {
-        break
-    }
-    if {$pass == 4} {
-        error "eco_patch: start cells beside new cells still have pins without access point after $pass passes"
-    }
-    legalize_new $closed_boxes
+# Keep the new cells off the sites under clock wiring on M1 and M2
+# A clock net keeps its wires through the change, so a new cell under them could lose the way to its pins (a
+# short of a new net with a hole fill clock leaf on M2 in a trial).
+set x_min 1e12
+set y_min 1e12
+set x_max -1e12
+set y_max -1e12
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
 }
+set reach [expr {50 * $dbu}]
+set blockages {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+                    continue
+                }
+            } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+                continue
+            }
+            if {[$shape xMax] < $x_min - $reach || [$shape xMin] > $x_max + $reach
+                || [$shape yMax] < $y_min - $reach || [$shape yMin] > $y_max + $reach} {
+                continue
+            }
+            lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+puts "eco_patch: [llength $blockages] clock wire shapes kept free of new cells"
+detailed_placement
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+}
+check_placement -verbose
+global_connect
 
 # Report where the new cells went
 set channel [open $build/reports/eco_patch.rpt w]
@@ -784,6 +716,33 @@ foreach net [$block getNets] {
     $copy append $wire
     lappend held_copies $net $copy
 }
+
+# Route afresh the nets on which the release's ECO rounds stopped in an earlier run
+# Their router stopped with DRT-1231 at a pin beside the rounds' new repeaters (u_ring_node/status_shadow[42]\
+# $_SDFFE_PN0P_/SE in the clean run after r14), which this router had left with the release's wiring and no
+# access point of its own. scripts/eco/rounds.sh lists each such pin.
+set reroute_file $build/eco_reroute_pins.txt
+set rerouted_listed {}
+if {[file exists $reroute_file]} {
+    set channel [open $reroute_file r]
+    while {[gets $channel pin] >= 0} {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+            error "eco_patch: no pin $pin, which the ECO rounds listed"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        for {set index 0} {$index < [llength $held_copies]} {incr index 2} {
+            if {[lindex $held_copies $index] eq $net} {
+                error "eco_patch: the ECO rounds listed $pin on the held net [$net getName]"
+            }
+        }
+        touch $net
+        lappend rerouted_listed [list [$net getName] $pin]
+    }
+    close $channel
+}
+puts "eco_patch: [llength $rerouted_listed] nets routed afresh for pins that the ECO rounds could not reach"
 
 # Route the changed nets again
 foreach name [dict keys $changed_nets] {
@@ -915,13 +874,6 @@ dict for {name entry} $near_limit {
 }
 close $channel
 
-# Drop the access points that this router derived around the held wiring, so that the router of the release's
-# ECO rounds derives them afresh with every net free
-# Kept, they leave pins beside held clock wiring without an access point, and the rounds' router stopped on one
-# of them (DRT-1231 at u_ring_node/status_shadow[42]$_SDFFE_PN0P_/SE, in the clean run after r14).
-foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-}
 write_db $build/5_route.odb
 puts "eco_patch: [llength $moved] held nets changed, wrote $build/5_route.odb in\
     [expr {[clock seconds] - $stage_start}] s"

@@ -10,7 +10,7 @@
 set -u
 build=build/nara_occ_eco
 pins=$build/eco_unreachable_pins.txt
-inputs="inputs $(cat "$ECO_START" flow/nara_occ_eco/patch.tcl $build/eco_patch.edits \
+inputs="inputs $(cat "$ECO_START" flow/nara_occ_eco/patch.tcl $build/eco_patch.edits $build/eco_reroute_pins.txt \
     "$(dirname "$ECO_START")/scan_chains.tsv" | sha256sum | cut -d' ' -f1)"
 if [ ! -f "$pins" ] || [ "$(head -n 1 "$pins")" != "$inputs" ]; then
     echo "$inputs" >"$pins"
