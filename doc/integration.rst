@@ -9,9 +9,9 @@ interface.
 
 This is release 1.2, which adds ``cull_margin`` (see Register ring) to release 1.1 as a change on its routed
 top. The tile, the ports, the outline and the LEF are release 1.1's. Release 1.1 is signed off at both levels.
-Release 1.2's top is not: in run r14 it misses scan enable slew at SS and clock slew at TT at two ring clock
-leaves, which do not change its function or its views' pins. Figures name the run they come from: r13 is
-release 1.1's release run, r14 the run that built release 1.1 again and release 1.2 from a clean checkout.
+Release 1.2's top is signed off in run r15, which built release 1.1 again (with r13's figures) and release
+1.2 from a clean checkout. Figures name the run they come from: r13 is release 1.1's release run, r14 the first
+run of release 1.2 (whose top missed scan enable slew and clock slew at TT), r15 release 1.2's run.
 
 Views
 -----
@@ -26,8 +26,10 @@ byte, and ``make check-handoff HANDOFF_LEVEL=nara_occ_eco`` writes release 1.1's
 the LEF, so no line is left out of the comparison. In run r14 the views of release 1.2 were written from the
 change's database and passed ``make check-handoff``: the abstract equals release 1.1's byte for byte, every
 port is within 2.2 ps of flat timing at SS and 1.0 ps at FF (tolerance 10 ps), and no port misses setup or
-hold under the boundary SDC (the least hold is 14.0 ps at ``src_tready`` at FF in the view). The tables below
-are release 1.1's, from r13's databases.
+hold under the boundary SDC (the least hold is 14.0 ps at ``src_tready`` at FF in the view). In run r15 they
+were written again from release 1.2's signed-off database and passed: the abstract equals release 1.1's byte
+for byte, every port is within 2.0 ps of flat timing at SS and 0.9 ps at FF, and the least hold is 14.1 ps at
+``src_tready`` at FF in the view (14.0 ps flat). The tables below are release 1.1's, from r13's databases.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +279,7 @@ The macro has 20 scan chains, and every flop is on one of them. ``scan_en`` high
 and opens every clock gate. Shift runs at 100 MHz on both clocks, with 40% of the 10 ns cycle outside the
 macro at the scan pins and at ``scan_en``.
 
-.. list-table:: Scan chains, release 1.2, run r14 (release 1.1 in parentheses)
+.. list-table:: Scan chains, release 1.2, runs r14 and r15 (release 1.1 in parentheses)
    :header-rows: 1
 
    * - Chains

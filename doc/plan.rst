@@ -495,11 +495,20 @@ The change is made in these steps, each a script:
    placed beside the nearest register of the leaf it joins, since two ring clock leaves had grown from about 32
    to 187 um of wire there (277 ps of clock slew at TT), and the new registers on each scan enable net get one
    buffer of their own, since taking their neighbours' nets had left 84 scan enable pins at 0.381 ns of slew
-   (limit 0.32 ns). Neither rule has been through a sign-off run yet.
+   (limit 0.32 ns). Both passed the sign-off command in probe r15p (worst slew 0.315 ns at SS, clock slew
+   37.7 ps at TT).
 5. The nets whose pins changed are routed again. Every other clock net is held as special wiring while the
    router works and is put back from a copy afterwards, and the stage fails if one differs from its copy or if
-   the router leaves a marker.
-6. The release's ECO rounds (timing, slew and hold) and its finishing step run on the result.
+   the router leaves a marker. After run r14 two kinds of signal net are held the same way. A start net within
+   5% of its capacitance limit or 10% of the slew limit at SS, on the start's own parasitics, keeps its wiring,
+   since in r14 the router lengthened the net of ``u_cull_port/_1122_/Y`` as a neighbour of new wires, from
+   22.97 to 23.10 fF at FF against 23.04 fF. And when the router stops on a pin without an access point
+   (DRT-1231, an unchanged net that it ripped up beside held clock wiring), ``scripts/eco/route.sh`` lists the
+   pin and runs the stage again from the start database with that net held, at most six times.
+6. The release's ECO rounds (timing, slew and hold) and its finishing step run on the result. When the rounds'
+   router stops on a pin without an access point (an unchanged net beside the rounds' new repeaters, which
+   kept the release's wiring through step 5), ``scripts/eco/rounds.sh`` lists the pin, and the next run of
+   step 5 routes that net afresh, so that the router derives its pins' access; ``make`` then runs again.
 
 Before the first run of the change, its own targets were set in the sign-off configuration: at most 1,500
 cells added (3.6% of the top's 41,911), no start cell moved, and at most 3,000 nets routed again (7% of 42,800).

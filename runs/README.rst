@@ -484,6 +484,51 @@ the run reaches the stage that measures them.
      - 31,047
      - -
      - r14
+   * - r15p
+     - nara_occ_eco
+     - probe: the change's scripts of 06a5291 on r14's release 1.1; electrical and clocks pass, SIGNOFF FAIL on
+       the then pending rows, levels and record (no tile run in its folder)
+     - +8.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 31,027
+     - -
+     - r15
+   * - r15
+     - occ_tile
+     - release 1.2 run: ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - -
+     - r15
+   * - r15
+     - nara_occ
+     - the same run, release 1.1's top at r13's figures, SIGNOFF PASS, every own check passes
+     - +5.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r15
+   * - r15
+     - nara_occ_eco
+     - the same run, release 1.2's change on the top, SIGNOFF PASS, every own check passes
+     - +6.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 31,027
+     - -
+     - r15
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

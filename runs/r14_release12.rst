@@ -172,7 +172,9 @@ Results
      - every new register took its chain neighbour's scan enable net, which thereby gained up to 32 loads
    * - electrical, capacitance at FF
      - ``u_cull_port/_1122_/Y`` 23.10 fF (limit 23.04 fF)
-     - a copied gate keeps its synthesized size, and the release's ECO rounds repair slew, not capacitance
+     - corrected after this run (run r15): ``_1122_`` is a release 1.1 gate, which read 22.97 fF at FF there;
+       the change's router rerouted its net as a neighbour of new wires and lengthened it by 0.13 fF. (This row
+       first named a copied gate at its synthesized size.)
    * - clocks, clock slew at TT
      - 277.0 ps at ``u_ring_node/last_margin[2]$_SDFFE_PN0P_/CLK``, 30 pins over (limit 60 ps)
      - new ring registers were placed by their data up to 45 um from the leaf that they joined, and the rerouted

@@ -6,76 +6,78 @@ pose into a conservative 64 x 64 grid of maximum depths, fills its holes, and th
 occlusion queries on the cull port. It has two levels: the top `nara_occ`, with twelve SRAMs, and eight
 hardened lane tiles `occ_tile`.
 
-<img src="runs/img/r14_nara_occ_eco_final.png" width="260" alt="nara_occ release 1.2 routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
+<img src="runs/img/r15_nara_occ_eco_final.png" width="260" alt="nara_occ release 1.2 routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: release 1.2 (tag `v1.2`), run r14.** Release 1.2 adds a programmable depth margin to the cull test
-(`cull_margin`, register `control` bits 17:2) as an engineering change on release 1.1's routed top; release 1.1
-lacks it. Run r14 is one `make signoff` from a clean checkout with an empty build folder, restarted three times
-in the same folder as runs/r14_release12.rst records, at the scripts of `f700003`. It rebuilt release 1.1 and
-both of its levels read SIGNOFF PASS again. Release 1.2's top is routed with every start cell in place, and it
-passes the frozen, equivalence, RTL, timing, LVS, drop and bench checks, but reads SIGNOFF FAIL on two checks:
-scan enable slew at SS (0.381 ns at 84 pins, limit 0.32 ns) with one pin 0.06 fF over its capacitance limit,
-and clock slew at TT (277 ps at 30 pins of two ring clock leaves, limit 60 ps). Both are in `signoff/pending`
-with their causes. The change's script has a fix for each on `main` after `v1.2` (a scan enable buffer for the
-new registers, and new registers placed beside their leaf), not yet run through sign-off. So release 1.2 is not signed
-off; release 1.1 is. Figures come from run r14 unless the table names another run.
+**Status: release 1.2, run r15, whose last stages ran the scripts of commit `efcfdca`.** Release 1.2 adds a
+programmable depth margin to the cull test (`cull_margin`, register `control` bits 17:2) as an engineering
+change on release 1.1's routed top; release 1.1 lacks it. Run r15 is one `make signoff` from a clean checkout
+with an empty build folder on 7 threads, restarted four times in the same folder after stops of the change's
+routing and ECO rounds (runs/r15_release12.rst). It rebuilt release 1.1 with run r13's figures exactly, and
+**all three configurations read SIGNOFF PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco` (release
+1.2)**, with every own check passing on both tops. Two fixes carried over from run r14 closed r14's two misses
+(scan enable slew and clock slew at TT); two new rules in the change's routing handle pins that the router
+cannot reach. Two pin lists of the clean run were seeded by hand at its restarts, so a clean `make signoff`
+without them stops once more and needs `make signoff` again (see Open).
 
-| Target | Required | Release 1.1 (r14) | Release 1.2 (r14) |
+| Target | Required | Release 1.1 (r15) | Release 1.2 (r15) |
 |---|---|---|---|
 | Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps | the same tile |
-| Core clock at SS, top | the same | setup +5.2 ps, hold at FF +3.3 ps, extracted | setup +7.8 ps, hold at FF +4.4 ps, extracted |
-| Core clock, flat through both levels | the same | func setup +5.2 ps, hold at FF +3.3 ps (FLAT_TIMING PASS) | func setup +7.8 ps, hold at FF +1.4 ps (FLAT_TIMING PASS) |
+| Core clock at SS, top | the same | setup +5.4 ps, hold at FF +4.1 ps, extracted | setup +6.8 ps, hold at FF +4.1 ps, extracted |
+| Core clock, flat through both levels | the same | func setup +5.4 ps, hold at FF +4.1 ps (FLAT_TIMING PASS) | func setup +6.8 ps, hold at FF +4.1 ps (FLAT_TIMING PASS) |
 | Warp time of one eye | at most 8,300 cycles | 8,231 cycles | 8,231 cycles at margin 0 and at 0x200 |
-| Top cells | 15,000 planned; 45,000 logic cells allowed | 41,659 in the routed top | 42,397 (1,275 added, 537 swept) |
-| Change's own targets | cells added at most 1,500, start cells moved 0, nets rerouted at most 3,000 | | 1,275 added, 0 start cells moved, 2,865 nets rerouted, 537 swept, 175 resized (goals PASS, frozen PASS) |
-| Clock insertion, skew | at most 595 ps, 100 ps | 575.5 ps, 93.7 ps over 34,624 flops | 575.7 ps, 91.1 ps over 34,672 flops; every arrival within r13's 481.4 to 576.1 ps |
-| Clock slew | at most 60 ps at TT | top 31.3 ps, tile 50.3 ps | 277.0 ps at 30 pins of two ring clock leaves (FAIL, pending) |
-| Slew, capacitance | Liberty's and the constraints' limits | no pin over | 84 scan enable pins at 0.381 ns (limit 0.32 ns), one pin 23.10 fF (limit 23.04 fF) (FAIL, pending) |
-| SLVT share | at most 28% of cells per level | tile 0.35%, top 0.45% | top 0.66% |
-| Static IR drop | 0.4% tile, 2.6% top | tile 0.29%; top 1.91% VDD, 2.32% VSS | 2.32% at the worse rail |
+| Top cells | 15,000 planned; 45,000 logic cells allowed | 41,911 in the routed top | 42,625 (1,260 added, 546 swept) |
+| Change's own targets | cells added at most 1,500, start cells moved 0, nets rerouted at most 3,000 | | 1,260 added, 0 start cells moved, 2,977 nets rerouted, 117 resized (goals PASS, frozen PASS) |
+| Clock insertion, skew | at most 595 ps, 100 ps | 576.1 ps, 94.7 ps over 34,624 flops | 575.3 ps, 91.8 ps over 34,672 flops; every arrival within r13's 481.4 to 576.1 ps |
+| Clock slew | at most 60 ps at TT | top 31.3 ps, tile 50.3 ps | top 38.1 ps |
+| Slew, capacitance | Liberty's and the constraints' limits | no pin over (worst 0.310 ns, 17.3 fF) | no pin over (worst 0.319 ns at SS, 17.5 fF at FF) |
+| SLVT share | at most 28% of cells per level | tile 0.35%, top 0.45% | top 0.67% |
+| Static IR drop | 0.4% tile, 2.6% top | tile 0.29%; top 2.32% | top 2.32% |
 | Power over the workload's warp | reported | 223.7 mW with the eight tiles (SRAMs 126.6 mW, an estimate) | 223.7 mW with the eight tiles (SRAMs an estimate) |
 | Scan shift | every chain flushes | 20 chains; top chains 2,152, 2,149, 2,147, 1,073 flops | 20 chains; top chains 2,184, 2,165, 2,147, 1,137 flops |
 | Coverage, mutants | 90% of lines and branches | top 99.2% / 98.5%, no surviving mutant | 99.2% / 98.5% on the patched copy, no surviving mutant |
-| Hand-off views | views match the layout; timing within a stated tolerance | release 1.1's views: HANDOFF PASS on r13's databases | views written from the change's database, LEF equal to release 1.1's, HANDOFF PASS |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS | `nara_occ_eco` SIGNOFF FAIL (electrical, clocks) |
+| Hand-off views | views match the layout; timing within a stated tolerance | release 1.1's views: HANDOFF PASS on r13's databases | views written from the change's database: HANDOFF PASS, LEF equal to release 1.1's, every port within 2.0 ps of flat timing, least hold 14.1 ps at `src_tready` at FF |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS | `nara_occ_eco` SIGNOFF PASS |
 
-Release 1.1's top figures differ from run r13's (setup +5.4 ps, hold +4.1 ps, skew 94.7 ps), because the tool's
-cell mirroring at the end of the clock tree stage chose differently. Both runs are listed in runs/r14_release12.rst.
-The tree stage now mirrors in a session of its own and repeats r13 byte for byte. That change is on `main` after
-`v1.2`.
+Release 1.1's figures in r15 equal run r13's (setup +5.4 ps, hold +4.1 ps, 576.1/94.7 ps, 41,911 cells), since
+the tree stage now mirrors cells in a session of its own; run r14 had given +5.2/+3.3 ps and 575.5/93.7 ps
+(runs/r14_release12.rst).
 
 ## What is closed and what is open
 
 Closed: the specification of release 1.2 and the reference model, the RTL of both levels (release 1.1, locked)
 with release 1.2's patches in `eco/` (RTL, model and cases, bench), the bench (twelve runs on the patched copy,
 nine on release 1.1), coverage and mutants on both, the constraints of the `func` and `shift` modes, the flow of
-both levels to GDS, the change's flow on the routed top (`mk/eco.mk`, `flow/nara_occ_eco/`), and `make signoff`
-for both releases in one run (r14). Release 1.1 is signed off at both levels in r14 as in r13. An independent
-bench written from the specification found no fault in the change (doc/design_review.rst, Release 1.2). The
-boundary SDC of the hand-off views now places the integrator's registers at the mean clock arrival, which took
-`src_tready` from -10.1 ps to +14.3 ps of hold at FF on r13's databases, and `make check-handoff` fails on any
-port that misses setup or hold. The bound checkers of tb/occ_evict_check.sv run in CI on release 1.1 and on the
-patched copy (`make check-evict-binds-LEVEL`), and pass.
+both levels to GDS, the change's flow on the routed top (`mk/eco.mk`, `flow/nara_occ_eco/`, `scripts/eco/`),
+and `make signoff` for both releases in one build folder (r15). Release 1.1 is signed off at both levels in r15
+as in r13, with r13's figures. Release 1.2 is signed off in r15: `nara_occ_eco` SIGNOFF PASS with its frozen
+table and its own goals, and the own checks on its database (scan shift, SLVT share, clock tree and clock
+ranges through both levels after placement and routing, flat timing, reset simulation, bound checkers) pass.
+An independent bench written from the specification found no fault in the change (doc/design_review.rst,
+Release 1.2). The boundary SDC of the hand-off views places the integrator's registers at the mean clock
+arrival, and `make check-handoff` fails on any port that misses setup or hold. The bound checkers of
+tb/occ_evict_check.sv run in CI on release 1.1 and on the patched copy (`make check-evict-binds-LEVEL`).
 
 Open or thin:
-- release 1.2's top reads SIGNOFF FAIL in r14 on scan enable slew and one capacitance pin (electrical) and on
-  clock slew at TT at two ring clock leaves (clocks); both causes are found and their fixes are in the change's
-  script on `main` after `v1.2`, not yet run through sign-off (`signoff/pending`, runs/r14_release12.rst);
-- release 1.2's clock arrivals lie within run r13's range, but four lane 4 FIFO registers are 0.2 ps later than
-  the latest of r14's own release 1.1 (575.7 against 575.5 ps), so the same-run check fails by that much;
+- a clean `make signoff` stops once where the release's ECO rounds' router meets a pin without access point
+  (DRT-1231); `scripts/eco/rounds.sh` then lists the pin and a second `make signoff` routes its net afresh and
+  goes on. Run r15 had both pin lists seeded by hand at its restarts, so one `make signoff` from an empty
+  folder has not been seen to run through without that second call;
+- the change's nets rerouted stand at 2,977 of its own limit of 3,000 (r14 2,865, probe r15p 2,966): the router
+  rips up about 1,100 neighbours of the 1,869 nets that the change routes, and little margin is left;
+- `u_ring_node/place3123/A` reads 0.319 ns of slew at SS against 0.32 ns in release 1.2;
 - the margin that the enables-only transfer brings after a core reset cannot be seen at the ports, so neither
   bench checks it there;
 - the SRAMs' timing and power rest on typical-only views and the specification's figures, so every SRAM path,
   the power and the drop are estimates, and LVS compares the SRAMs by their LEF pins;
-- release 1.1's skew keeps 6.3 ps (r14) to 5.3 ps (r13) to its limit, and hold at FF 3.3 to 4.1 ps;
-- `src_tready` keeps 14.3 ps of hold at FF against the mean clock arrival at the boundary, and the integrator's
-  own clock branch must fit in it.
+- release 1.1's skew keeps 5.3 ps to its limit and hold at FF 4.1 ps; release 1.2's hold at FF 4.1 ps;
+- `src_tready` keeps about 14 ps of hold at FF against the mean clock arrival at the boundary, and the
+  integrator's own clock branch must fit in it.
 
 ## Releases
 
-Release 1.2 is the commit tagged `v1.2`, at which run r14 built release 1.1 and the change (runs/r14_release12.rst).
-Its top is not signed off (see above), its hand-off views come from the change's database, and its LEF equals
-release 1.1's.
+Release 1.2 is tagged `v1.2` at the commit that records run r15 (runs/r15_release12.rst). The tag first stood at
+`a0142a0`, run r14's record, whose change failed two checks; it was moved once r15 signed the change off. Its
+hand-off views come from the change's database, and its LEF equals release 1.1's.
 
 Release 1.1 (tag `v1.1`, run r13, runs/r13_release.rst) is signed off at both levels. It lacks `cull_margin`.
 Release 1.0 (tag `v1.0`, run r12) had the same RTL; its top missed hold at FF by 0.43 ps and clock slew at TT by
@@ -107,7 +109,8 @@ check, and the scan shift simulation of both levels. It ends with a line `N pass
 `make signoff` builds both levels of release 1.1 to GDS from the checkout and then release 1.2's change on the
 routed top, runs `signoff run` on the tile, then on both tops side by side, the project's own checks on both tops
 beside them, and writes and checks the hand-off views from the change's database. It runs outside CI: about
-3.5 hours for release 1.1 and another 1.5 hours for the change on 7 threads (runs r13, r14).
+2.2 hours for release 1.1, then about 2 hours for the change, the sign-off runs, flat timing and the hand-off
+views on 7 threads (run r15; r13 and r14 took longer beside other runs).
 
 | Command | Result |
 |---|---|
