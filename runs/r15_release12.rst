@@ -156,6 +156,9 @@ Results
      - func setup +5.4 ps, hold +4.1 ps; shift setup +4,429.5 ps, hold +4.1 ps (FLAT_TIMING PASS)
      - func setup +6.8 ps, hold +4.1 ps; shift setup +4,431.2 ps, hold +4.1 ps (FLAT_TIMING PASS)
 
+After it, ``signoff run signoff/nara_occ_eco.toml --release`` (own output folder, 6 cores) read SIGNOFF PASS
+with 31 checks passed and nothing open.
+
 ``make signoff`` listed 26 steps, 0 failed, in its last run (03:57 to about 06:05): the build, the sign-off
 command on the three configurations, flat timing of both tops, the own checks and the hand-off views.
 

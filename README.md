@@ -36,7 +36,7 @@ without them stops once more and needs `make signoff` again (see Open).
 | Scan shift | every chain flushes | 20 chains; top chains 2,152, 2,149, 2,147, 1,073 flops | 20 chains; top chains 2,184, 2,165, 2,147, 1,137 flops |
 | Coverage, mutants | 90% of lines and branches | top 99.2% / 98.5%, no surviving mutant | 99.2% / 98.5% on the patched copy, no surviving mutant |
 | Hand-off views | views match the layout; timing within a stated tolerance | release 1.1's views: HANDOFF PASS on r13's databases | views written from the change's database: HANDOFF PASS, LEF equal to release 1.1's, every port within 2.0 ps of flat timing, least hold 14.1 ps at `src_tready` at FF |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS | `nara_occ_eco` SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS | `nara_occ_eco` SIGNOFF PASS, and SIGNOFF PASS under `--release` (31 passed) |
 
 Release 1.1's figures in r15 equal run r13's (setup +5.4 ps, hold +4.1 ps, 576.1/94.7 ps, 41,911 cells), since
 the tree stage now mirrors cells in a session of its own; run r14 had given +5.2/+3.3 ps and 575.5/93.7 ps
