@@ -74,7 +74,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring and core crossing
 # The clocks stay asynchronous in shift and chains never cross between them, so the functional crossing
-# paths are bounded to one shift period and their hold checks are removed.
+# paths are bounded to one shift period and their hold checks are removed. scan_en is launched by both clocks
+# below, so its paths into either clock's registers keep their hold checks.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -82,6 +83,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Scan enable
 # scan_en is left free in this mode, so that shift and capture paths are both timed at the test clock. The
-# tester drives it with the same 40% of the cycle as the scan pins.
+# tester drives it with the same 40% of the cycle as the scan pins. It reaches the scan flops and clock gates of
+# both clocks, so it takes its delays against each.
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]

@@ -49,8 +49,11 @@ set_output_delay -clock ring_clk_registers -min 0 [get_ports {scan_out[19]}]
 
 # Scan enable
 # The tester drives it with the same 40% of the cycle as the scan pins, and it is timed for shift and capture.
+# It reaches the scan flops and clock gates of both clocks, so it takes its delays against each.
 set_input_delay -clock clk_registers -max 4000 [get_ports scan_en]
 set_input_delay -clock clk_registers -min 0 [get_ports scan_en]
+set_input_delay -clock ring_clk_registers -max 4000 -add_delay [get_ports scan_en]
+set_input_delay -clock ring_clk_registers -min 0 -add_delay [get_ports scan_en]
 
 # Functional ports
 # They keep their functional budgets, so that hold at the edge is judged in shift too.
@@ -79,7 +82,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring and core crossing
 # The clocks stay asynchronous in shift and no chain crosses between them, so a path between the two clocks is
-# bounded to one shift period and has no hold check.
+# bounded to one shift period and has no hold check. scan_en is launched by both clocks above, so its paths
+# into either clock's registers keep their hold checks.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {ring_clk ring_clk_registers}] -to [get_clocks {clk clk_registers}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk clk_registers}] -to [get_clocks {ring_clk ring_clk_registers}]
 set_false_path -hold -from [get_clocks {ring_clk ring_clk_registers}] -to [get_clocks {clk clk_registers}]
