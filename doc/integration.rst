@@ -237,7 +237,8 @@ assert and release it at any time, and its clock must run while it is asserted.
      - ``cull_req_ready`` 2, ``src_tready`` at least 128
      - ``ring_in_ready`` 2
 
-At power-up assert both resets with both clocks running, for at least their minimum lengths. A core reset
+At power-up assert both resets with both clocks running, for at least their minimum lengths, and release
+``rst_n`` only after ``ring_rst_n`` has been asserted for at least its minimum length. A core reset
 alone clears the whole core, including the pose, the enables and the cull grid, and leaves the ring node
 untouched. A ring reset alone clears the ring node, including the last commit's enables, and leaves the core
 and any frame in progress untouched. No port takes a transfer while the logic behind it is in reset.
@@ -263,7 +264,8 @@ Software may commit one pose per frame ahead of the depth stream. After a core r
 last commit's enables again on its own, and ``src_tready`` stays low until they have arrived. With
 ``warp_enable`` set, the next frame then waits for a new commit. After a ring reset the last commit's
 enables are zero, so software must write ``control`` and commit again. ``status`` (0x12),
-``eviction_count`` (0x13) and ``warp_cycles`` (0x14) may lag the core by a few ring cycles.
+``eviction_count`` (0x13) and ``warp_cycles`` (0x14) lag the core as the specification's section Registers
+states.
 
 ``cull_margin`` is a depth difference in the grid's 16-bit units. A request is then occluded only where its
 depth exceeds G + ``cull_margin`` in every cell of its box, so a larger margin culls less behind a stale grid.

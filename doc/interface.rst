@@ -159,8 +159,8 @@ Source stream.
 ``cull_req_ready`` rises two cycles after the core leaves reset. With ``cull_rsp_ready`` held high it stays high,
 and a request is answered at the third edge after the one that accepted it.
 
-``ring_in_ready`` rises two cycles after the ring node leaves reset, and stays high while ``ring_out_ready`` is
-high.
+``ring_in_ready`` rises two cycles after the ring node leaves reset. It can still fall at the first edge at which
+``ring_out_ready`` is high after being low, and never falls after that while ``ring_out_ready`` stays high.
 
 Reset
 -----
@@ -201,8 +201,8 @@ Requests that meet
    * - Cull requests while ``cull_grid_valid`` is low.
      - Accepted at full rate and answered "not occluded" without a bank read.
    * - A cull request in the cycles around the acceptance of a frame's first beat.
-     - ``cull_grid_valid`` falls two cycles after beat 0's edge. A request accepted before that is answered
-       from the previous grid, which stays intact until the new frame's fill.
+     - ``cull_grid_valid`` falls at the edge after the one that accepts beat 0. A request accepted before that
+       is answered from the previous grid, which stays intact until the new frame's fill.
    * - A cull request in the cycle after ``cull_grid_valid`` rises.
      - Reads the new grid, whose last write landed before the rise.
    * - A cull request in the cycle in which a broadcast applies new enables and a new ``cull_margin``

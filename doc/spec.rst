@@ -245,8 +245,9 @@ Frame sequence
      - All build banks are written with zero.
 
 ``warp_cycles``, as the workload reports it, counts from the edge that accepts beat 0 to the last build-bank
-write of the frame. The goal is at most 8,300 cycles with a source that never stalls. For a frame whose first
-beat was held after a framing error, the count starts when that beat leaves the ingress.
+write of the frame. A frame that writes no bank reports 0. The goal is at most 8,300 cycles with a source that
+never stalls. For a frame whose first beat was held after a framing error, the count starts when that beat
+leaves the ingress.
 
 Source stream
 ~~~~~~~~~~~~~
@@ -261,7 +262,8 @@ In idle (no frame in the tiles) the port behaves as follows.
   and the frame is dropped beat by beat. No frame enters the tiles and the grid stays invalid.
 - With ``warp_enable`` set, the port is ready only once a pose committed since the previous frame has been
   broadcast to the tiles. A beat without ``src_tuser`` is then accepted and dropped. The beat with ``src_tuser``
-  starts the frame, which enters the tiles, and ``cull_grid_valid`` falls two cycles after that beat's edge.
+  starts the frame, which enters the tiles, and ``cull_grid_valid`` falls at the edge after the one that accepts
+  beat 0.
   Every frame is warped by exactly one pose, its own.
 
 A cull request accepted before ``cull_grid_valid`` has fallen is answered from the previous grid, which stays
@@ -289,6 +291,8 @@ A framing error sets the sticky status bit ``framing_error``, and the port never
        Later beats are dropped until the next ``src_tuser``.
    * - no ``src_tlast`` on beat 8,191
      - The frame drains and clears without a fill. Later beats are dropped until the next ``src_tuser``.
+
+``src_tready`` stays low from the beat that ends or cuts the frame until the frame's clear has finished.
 
 Padding samples have depth 0xFFFF and are warped like source samples, so ``eviction_count`` and ``warp_cycles``
 of such a frame include them. A frame with a framing error never sets ``cull_grid_valid``, and it has used
@@ -346,8 +350,9 @@ and at the output keeps both readies registered. ``ring_in_ready`` is low from a
      - write data, or read data in a response
 
 A write or read whose ``node`` equals ``ring_in_node_id`` is executed. A write is consumed. A read is replaced,
-in place, by a response with this node's id and the register's value. Every other flit, responses and reserved
-flits included, is passed on unchanged and in order.
+in place, by a response with this node's id, the read's address and the register's value. Bits that the
+register table does not list read as zero. Every other flit, responses and reserved flits included, is passed
+on unchanged and in order.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -372,14 +377,15 @@ flits included, is passed on unchanged and in order.
      - ``commit``
      - read, write
      - 0
-     - write bit 0: commit; write bit 1: clear ``framing_error`` with this commit; write bit 2: clear
-       ``commit_overrun``. Read: bit 0 ``commit_allowed``, bit 1 ``transfer_open``, bit 2 ``holding_full``,
-       bit 3 ``commit_overrun``
+     - write bit 0: commit; write bit 1: clear ``framing_error`` when the core takes this commit; write bit 2:
+       clear ``commit_overrun``. When one write commits and clears, an ignored commit leaves ``commit_overrun``
+       set. Read: bit 0 ``commit_allowed``, bit 1 ``transfer_open``, bit 2 ``holding_full``, bit 3
+       ``commit_overrun``
    * - 0x12
      - ``status``
      - read
      - 0
-     - bits 7:0 ``frame_count``, 8 ``grid_valid``, 9 ``pose_pending``, 10 ``framing_error``, 11
+     - bits 7:0 ``frame_count``, which wraps, 8 ``grid_valid``, 9 ``pose_pending``, 10 ``framing_error``, 11
        ``enables_wanted``, 12 ``warp_enable`` applied, 13 ``cull_enable`` applied
    * - 0x13
      - ``eviction_count``
@@ -393,9 +399,9 @@ flits included, is passed on unchanged and in order.
      - warp cycles of the last drained frame (see Frame sequence), 18 bits, saturating
 
 Other addresses read as zero and ignore writes. ``status``, ``eviction_count`` and ``warp_cycles`` are copies of
-the core's counters, refreshed continuously through the status transfer, so they may lag the core by a few ring
-cycles. ``frame_count`` counts the
-frames whose cull grid became valid.
+the core's counters, refreshed continuously through the status transfer, so they may lag the core by up to 8
+``ring_clk`` cycles, and read 0 after a ring reset until the first refresh. ``frame_count`` counts the frames
+whose cull grid became valid.
 
 Pose transfer
 ~~~~~~~~~~~~~
