@@ -1,7 +1,7 @@
 # Project checks beyond the sign-off command
 
 .PHONY: check-xprop check-scan-occ_tile check-scan-nara_occ check-scan-nara_occ_eco check-vt check-clock-tree \
-    check-flat-timing check-evict-binds check-evict-binds-nara_occ check-evict-binds-nara_occ_eco
+    check-flat-timing check-shift-enable-hold check-evict-binds check-evict-binds-nara_occ check-evict-binds-nara_occ_eco
 
 # The top checks judge the released top unless TOP_LEVEL names another, such as release 1.2's nara_occ_eco.
 # Each level keeps its results in its own folder under build/checks.
@@ -35,6 +35,11 @@ check-clock-tree:
 # names a Tcl file sourced after the constraints
 check-flat-timing:
 	TOP_LEVEL=$(TOP_LEVEL) EXTRA=$(FLAT_EXTRA) scripts/checks/flat_timing.sh
+
+# Hold from scan_en at every ring_clk scan flop and clock gate in the shift mode, flat through both levels;
+# SHIFT_SDC names other shift constraints
+check-shift-enable-hold:
+	TOP_LEVEL=$(TOP_LEVEL) SHIFT_SDC=$(SHIFT_SDC) scripts/checks/shift_enable_hold.sh
 
 # Every bench run with the bound checkers of the eviction path and the fill reads, on the sources of a level's
 # design file, optionally with EVICT_PATCH applied to a copy of the RTL

@@ -123,9 +123,12 @@ record_first() {
 step_pair signoff-nara_occ "signoff run signoff/nara_occ.toml $(record_first nara_occ)" \
   signoff-nara_occ_eco "signoff run signoff/nara_occ_eco.toml $(record_first nara_occ_eco)"
 
-# Flat timing of both tops, on the netlists and parasitics that their sign-off runs wrote
+# Flat timing of both tops, and hold from scan_en at the ring clock's scan pins, on the netlists and parasitics
+# that their sign-off runs wrote
 step flat-timing make --no-print-directory check-flat-timing
 step flat-timing-nara_occ_eco make --no-print-directory check-flat-timing TOP_LEVEL=nara_occ_eco
+step shift-enable-hold make --no-print-directory check-shift-enable-hold
+step shift-enable-hold-nara_occ_eco make --no-print-directory check-shift-enable-hold TOP_LEVEL=nara_occ_eco
 
 # Gather the checks that ran beside
 wait $own_checks_pid
