@@ -9,9 +9,11 @@ interface.
 
 This is release 1.2, which adds ``cull_margin`` (see Register ring) to release 1.1 as a change on its routed
 top. The tile, the ports, the outline and the LEF are release 1.1's. Release 1.1 is signed off at both levels.
-Release 1.2's top is signed off in run r15, which built release 1.1 again (with r13's figures) and release
-1.2 from a clean checkout. Figures name the run they come from: r13 is release 1.1's release run, r14 the first
-run of release 1.2 (whose top missed scan enable slew and clock slew at TT), r15 release 1.2's run.
+Release 1.2's top is signed off in run r16, which built release 1.1 again (with r13's figures) and release
+1.2 (with r15's) from a clean checkout, under shift constraints that time ``scan_en`` against both clocks.
+Figures name the run they come from: r13 is release 1.1's release run, r14 the first run of release 1.2 (whose
+top missed scan enable slew and clock slew at TT), r15 release 1.2's first signed-off run and r16 its run under
+the present constraints.
 
 Views
 -----
@@ -29,7 +31,10 @@ port is within 2.2 ps of flat timing at SS and 1.0 ps at FF (tolerance 10 ps), a
 hold under the boundary SDC (the least hold is 14.0 ps at ``src_tready`` at FF in the view). In run r15 they
 were written again from release 1.2's signed-off database and passed: the abstract equals release 1.1's byte
 for byte, every port is within 2.0 ps of flat timing at SS and 0.9 ps at FF, and the least hold is 14.1 ps at
-``src_tready`` at FF in the view (14.0 ps flat). The tables below are release 1.1's, from r13's databases.
+``src_tready`` at FF in the view (14.0 ps flat). In run r16 they were written again with ``scan_en`` timed
+against ``clk_registers`` and ``ring_clk_registers`` in the shift boundary SDC, and passed with the same
+figures. ``scan_en`` then keeps 42.8 ps of hold at FF, in the view and in flat timing. The tables below are
+release 1.1's, from r13's databases, with ``scan_en`` timed against ``clk`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +284,7 @@ Scan
 
 The macro has 20 scan chains, and every flop is on one of them. ``scan_en`` high selects shift in every flop
 and opens every clock gate. Shift runs at 100 MHz on both clocks, with 40% of the 10 ns cycle outside the
-macro at the scan pins and at ``scan_en``.
+macro at the scan pins and at ``scan_en``, which is timed against the registers of both clocks.
 
 .. list-table:: Scan chains, release 1.2, runs r14 and r15 (release 1.1 in parentheses)
    :header-rows: 1

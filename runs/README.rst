@@ -529,6 +529,41 @@ the run reaches the stage that measures them.
      - 31,027
      - -
      - r15
+   * - r16
+     - occ_tile
+     - ``make signoff`` from a clean checkout after the shift constraints' change, SIGNOFF PASS
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - -
+     - r16
+   * - r16
+     - nara_occ
+     - the same run, release 1.1's top at r15's layout; SIGNOFF FAIL on record only (excepted endpoints), then
+       SIGNOFF PASS with the record written again; every own check passes
+     - +5.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r16
+   * - r16
+     - nara_occ_eco
+     - the same run, release 1.2's change at r15's layout; the same record failure, then SIGNOFF PASS with the
+       record written again; every own check passes
+     - +6.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 31,027
+     - -
+     - r16
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

@@ -6,7 +6,7 @@ nara_occ,bench_warp_cycles,8231
 nara_occ,cell_area_um2,6104.86
 nara_occ,core_area_um2,90256
 nara_occ,die_area_um2,91560.1
-nara_occ,excepted_endpoints,3574
+nara_occ,excepted_endpoints,16662
 nara_occ,exceptions,13
 nara_occ,hold_slack_ns,0.004054
 nara_occ,max_delays_ns,10.943
@@ -22,19 +22,19 @@ nara_occ_eco,bench_frame_start_ns,431
 nara_occ_eco,bench_grid_valid_ns,9187
 nara_occ_eco,bench_occluded_fraction,1
 nara_occ_eco,bench_warp_cycles,8231
-nara_occ_eco,cell_area_um2,6194.53
+nara_occ_eco,cell_area_um2,6203.09
 nara_occ_eco,core_area_um2,90256
 nara_occ_eco,die_area_um2,91560.1
-nara_occ_eco,excepted_endpoints,3766
+nara_occ_eco,excepted_endpoints,16950
 nara_occ_eco,exceptions,13
-nara_occ_eco,hold_slack_ns,0.004386
+nara_occ_eco,hold_slack_ns,0.00409
 nara_occ_eco,max_delays_ns,10.943
 nara_occ_eco,period_ns,0.943
-nara_occ_eco,power_mw,223.74
-nara_occ_eco,setup_slack_ns,0.00778
+nara_occ_eco,power_mw,223.728
+nara_occ_eco,setup_slack_ns,0.006846
 nara_occ_eco,synth_cells,31027
 nara_occ_eco,timed_endpoints,42241
-nara_occ_eco,wire_length_um,502519
+nara_occ_eco,wire_length_um,505343
 occ_tile,bench_evictions,4405
 occ_tile,bench_frame_start_ns,431
 occ_tile,bench_grid_valid_ns,9187

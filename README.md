@@ -8,22 +8,23 @@ hardened lane tiles `occ_tile`.
 
 <img src="runs/img/r15_nara_occ_eco_final.png" width="260" alt="nara_occ release 1.2 routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: release 1.2, run r15, whose last stages ran the scripts of commit `efcfdca`.** Release 1.2 adds a
-programmable depth margin to the cull test (`cull_margin`, register `control` bits 17:2) as an engineering
-change on release 1.1's routed top; release 1.1 lacks it. Run r15 is one `make signoff` from a clean checkout
-with an empty build folder on 7 threads, restarted four times in the same folder after stops of the change's
-routing and ECO rounds (runs/r15_release12.rst). It rebuilt release 1.1 with run r13's figures exactly, and
-**all three configurations read SIGNOFF PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco` (release
-1.2)**, with every own check passing on both tops. Two fixes carried over from run r14 closed r14's two misses
-(scan enable slew and clock slew at TT); two new rules in the change's routing handle pins that the router
-cannot reach. Two pin lists of the clean run were seeded by hand at its restarts, so a clean `make signoff`
-without them stops once more and needs `make signoff` again (see Open).
+**Status: release 1.2, run r16 at commit `9d697aa` (layout stages unchanged since `efcfdca`).** Release 1.2
+adds a programmable depth margin to the cull test (`cull_margin`, register `control` bits 17:2) as an
+engineering change on release 1.1's routed top; release 1.1 lacks it. Run r16 is one `make signoff` from a clean
+checkout with an empty build folder on 7 threads (runs/r16_shift_enable.rst), after the shift constraints began
+to time `scan_en` against `ring_clk` as well as `clk`, so that its hold at the ring node's scan flops and clock
+gates is checked. It built both releases with run r15's layouts and figures, and **all three configurations
+read SIGNOFF PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco` (release 1.2)**, with every own
+check passing on both tops. Hold from `scan_en` at the 1,091 ring clock pins of release 1.1 and the 1,155 of
+release 1.2 is met at SS and FF, so no ECO was needed. The change's ECO rounds' pin list was seeded by hand
+with r15's pin (see Open).
 
-| Target | Required | Release 1.1 (r15) | Release 1.2 (r15) |
+| Target | Required | Release 1.1 (r16) | Release 1.2 (r16) |
 |---|---|---|---|
 | Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps | the same tile |
 | Core clock at SS, top | the same | setup +5.4 ps, hold at FF +4.1 ps, extracted | setup +6.8 ps, hold at FF +4.1 ps, extracted |
 | Core clock, flat through both levels | the same | func setup +5.4 ps, hold at FF +4.1 ps (FLAT_TIMING PASS) | func setup +6.8 ps, hold at FF +4.1 ps (FLAT_TIMING PASS) |
+| Scan shift at 100 MHz, hold from `scan_en` at the ring clock | setup and hold in every mode at SS and FF | 1,073 scan flops and 18 clock gates: +172.8 ps at SS, +87.2 ps at FF (SHIFT_ENABLE_HOLD PASS) | 1,137 scan flops and 18 clock gates: +170.0 ps at SS, +85.6 ps at FF (SHIFT_ENABLE_HOLD PASS) |
 | Warp time of one eye | at most 8,300 cycles | 8,231 cycles | 8,231 cycles at margin 0 and at 0x200 |
 | Top cells | 15,000 planned; 45,000 logic cells allowed | 41,911 in the routed top | 42,625 (1,260 added, 546 swept) |
 | Change's own targets | cells added at most 1,500, start cells moved 0, nets rerouted at most 3,000 | | 1,260 added, 0 start cells moved, 2,977 nets rerouted, 117 resized (goals PASS, frozen PASS) |
@@ -35,12 +36,15 @@ without them stops once more and needs `make signoff` again (see Open).
 | Power over the workload's warp | reported | 223.7 mW with the eight tiles (SRAMs 126.6 mW, an estimate) | 223.7 mW with the eight tiles (SRAMs an estimate) |
 | Scan shift | every chain flushes | 20 chains; top chains 2,152, 2,149, 2,147, 1,073 flops | 20 chains; top chains 2,184, 2,165, 2,147, 1,137 flops |
 | Coverage, mutants | 90% of lines and branches | top 99.2% / 98.5%, no surviving mutant | 99.2% / 98.5% on the patched copy, no surviving mutant |
-| Hand-off views | views match the layout; timing within a stated tolerance | release 1.1's views: HANDOFF PASS on r13's databases | views written from the change's database: HANDOFF PASS, LEF equal to release 1.1's, every port within 2.0 ps of flat timing, least hold 14.1 ps at `src_tready` at FF |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS | `nara_occ_eco` SIGNOFF PASS, and SIGNOFF PASS under `--release` (31 passed) |
+| Hand-off views | views match the layout; timing within a stated tolerance | release 1.1's views: HANDOFF PASS on r13's databases, with the earlier shift boundary | views written from the change's database: HANDOFF PASS, LEF equal to release 1.1's, every port within 2.0 ps of flat timing, least hold 14.1 ps at `src_tready` at FF, `scan_en` timed against both clocks |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS, the top's with its record written again | `nara_occ_eco` SIGNOFF PASS with its record written again; under `--release` SIGNOFF PASS in r15, before the shift change, not run again |
 
-Release 1.1's figures in r15 equal run r13's (setup +5.4 ps, hold +4.1 ps, 576.1/94.7 ps, 41,911 cells), since
-the tree stage now mirrors cells in a session of its own; run r14 had given +5.2/+3.3 ps and 575.5/93.7 ps
-(runs/r14_release12.rst).
+Every layout figure of r16 equals run r15's, and release 1.1's equal run r13's (setup +5.4 ps, hold +4.1 ps,
+576.1/94.7 ps, 41,911 cells). Only the sign-off of the shift mode changed: each top's count of excepted
+endpoints rose (release 1.1 from 3,574 to 16,662, release 1.2 from 3,766 to 16,950), since `scan_en` launched
+by `ring_clk` now reaches the top's `clk` scan flops and clock gates through the asynchronous crossing,
+whose hold exception removes those paths while the same pins keep their hold check from the `clk` launch. The sign-off record was written
+again for both tops with these counts (runs/r16_shift_enable.rst).
 
 ## What is closed and what is open
 
@@ -48,10 +52,13 @@ Closed: the specification of release 1.2 and the reference model, the RTL of bot
 with release 1.2's patches in `eco/` (RTL, model and cases, bench), the bench (twelve runs on the patched copy,
 nine on release 1.1), coverage and mutants on both, the constraints of the `func` and `shift` modes, the flow of
 both levels to GDS, the change's flow on the routed top (`mk/eco.mk`, `flow/nara_occ_eco/`, `scripts/eco/`),
-and `make signoff` for both releases in one build folder (r15). Release 1.1 is signed off at both levels in r15
-as in r13, with r13's figures. Release 1.2 is signed off in r15: `nara_occ_eco` SIGNOFF PASS with its frozen
+and `make signoff` for both releases in one build folder (r15, r16). The shift constraints time `scan_en`
+against both clocks, so its hold is checked at every scan flop and clock gate, and the clock-to-clock hold
+exceptions cover only the crossings that their reasons name. Release 1.1 is signed off at both levels in r16
+as in r13, with r13's figures. Release 1.2 is signed off in r16: `nara_occ_eco` SIGNOFF PASS with its frozen
 table and its own goals, and the own checks on its database (scan shift, SLVT share, clock tree and clock
-ranges through both levels after placement and routing, flat timing, reset simulation, bound checkers) pass.
+ranges through both levels after placement and routing, flat timing, hold from `scan_en` at the ring clock,
+reset simulation, bound checkers) pass.
 An independent bench written from the specification found no fault in the change (doc/design_review.rst,
 Release 1.2). The boundary SDC of the hand-off views places the integrator's registers at the mean clock
 arrival, and `make check-handoff` fails on any port that misses setup or hold. The bound checkers of
@@ -60,8 +67,8 @@ tb/occ_evict_check.sv run in CI on release 1.1 and on the patched copy (`make ch
 Open or thin:
 - a clean `make signoff` stops once where the release's ECO rounds' router meets a pin without access point
   (DRT-1231); `scripts/eco/rounds.sh` then lists the pin and a second `make signoff` routes its net afresh and
-  goes on. Run r15 had both pin lists seeded by hand at its restarts, so one `make signoff` from an empty
-  folder has not been seen to run through without that second call;
+  goes on. Runs r15 and r16 had that list seeded by hand (r16 before it started, with r15's pin), so one
+  `make signoff` from an empty folder has not been seen to run through without that second call;
 - the change's nets rerouted stand at 2,977 of its own limit of 3,000 (r14 2,865, probe r15p 2,966): the router
   rips up about 1,100 neighbours of the 1,869 nets that the change routes, and little margin is left;
 - `u_ring_node/place3123/A` reads 0.319 ns of slew at SS against 0.32 ns in release 1.2;
@@ -124,7 +131,7 @@ views on 7 threads (run r15; r13 and r14 took longer beside other runs).
 | `make nara_occ-power-sources` | writes the top's bump feed points to `signoff/nara_occ.power.toml` |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes at SS, TT and FF, boundary SDC, netlists and SPEF of both levels, from the routed databases (`HANDOFF_DEPS="occ_tile-views nara_occ-finish"` builds those first) |
 | `make check-handoff` | the views against the routed DEF, the GDS, release 1.1's LEF and flat timing, and every port's setup and hold under the boundary SDC (`HANDOFF_LEVEL=nara_occ_eco` for release 1.2's views, as for `make handoff`; it follows `TOP_LEVEL` unless given) |
-| `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing` | the project's own checks; the top's checks take `TOP_LEVEL=nara_occ_eco` for release 1.2, and the clock tree check takes `TOP_DATABASE=` for a database other than the routed one |
+| `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing`, `make check-shift-enable-hold` | the project's own checks; the top's checks take `TOP_LEVEL=nara_occ_eco` for release 1.2, and the clock tree check takes `TOP_DATABASE=` for a database other than the routed one |
 | `make check-evict-binds-LEVEL` | every bench run with the bound checkers of tb/occ_evict_check.sv, on the sources of `designs/LEVEL.json` (`nara_occ`, or `nara_occ_eco` on release 1.2's patched copy) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
