@@ -84,7 +84,9 @@ Open or thin:
 
 Release 1.2 is tagged `v1.2` at the commit that records run r15 (runs/r15_release12.rst). The tag first stood at
 `a0142a0`, run r14's record, whose change failed two checks; it was moved once r15 signed the change off. Its
-hand-off views come from the change's database, and its LEF equals release 1.1's.
+hand-off views come from the change's database, and its LEF equals release 1.1's. Its layout is unchanged
+since, but its shift-mode views and boundary SDC at `v1.2` time `scan_en` against `clk` alone: take them from
+`01c2fdf` (run r16), whose shift constraints time it against both clocks.
 
 Release 1.1 (tag `v1.1`, run r13, runs/r13_release.rst) is signed off at both levels. It lacks `cull_margin`.
 Release 1.0 (tag `v1.0`, run r12) had the same RTL; its top missed hold at FF by 0.43 ps and clock slew at TT by
