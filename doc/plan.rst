@@ -507,8 +507,10 @@ The change is made in these steps, each a script:
    pin and runs the stage again from the start database with that net held, at most six times.
 6. The release's ECO rounds (timing, slew and hold) and its finishing step run on the result. When the rounds'
    router stops on a pin without an access point (an unchanged net beside the rounds' new repeaters, which
-   kept the release's wiring through step 5), ``scripts/eco/rounds.sh`` lists the pin, and the next run of
-   step 5 routes that net afresh, so that the router derives its pins' access; ``make`` then runs again.
+   kept the release's wiring through step 5), ``scripts/eco/rounds.sh`` lists the pin, and ``mk/eco.mk``
+   runs step 5 again, which routes that net afresh so that the router derives its pins' access, and then the
+   rounds again, up to three times in all. ``flow/nara_occ_eco/reroute_pins.txt`` holds the pin on which the
+   rounds stopped in clean runs of the present inputs, so that step 5 routes its net afresh from the start.
 
 Before the first run of the change, its own targets were set in the sign-off configuration: at most 1,500
 cells added (3.6% of the top's 41,911), no start cell moved, and at most 3,000 nets routed again (7% of 42,800).

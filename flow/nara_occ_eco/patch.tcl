@@ -720,7 +720,8 @@ foreach net [$block getNets] {
 # Route afresh the nets on which the release's ECO rounds stopped in an earlier run
 # Their router stopped with DRT-1231 at a pin beside the rounds' new repeaters (u_ring_node/status_shadow[42]\
 # $_SDFFE_PN0P_/SE in the clean run after r14), which this router had left with the release's wiring and no
-# access point of its own. scripts/eco/rounds.sh lists each such pin.
+# access point of its own. The list holds the pins of flow/nara_occ_eco/reroute_pins.txt and those that
+# scripts/eco/rounds.sh listed in this build folder (mk/eco.mk).
 set reroute_file $build/eco_reroute_pins.txt
 set rerouted_listed {}
 if {[file exists $reroute_file]} {

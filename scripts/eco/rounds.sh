@@ -2,8 +2,9 @@
 # The release's ECO rounds on the change, listing each pin on which their router stops without access point
 # The rounds' router rips up neighbours of its new repeaters and delay cells, and stopped with DRT-1231 on an
 # unchanged net whose pin had kept the release's wiring and no access point of the change's router (the clean run
-# after r14). The pin goes to build/nara_occ_eco/eco_reroute_pins.txt, an input of the change's routing stage,
-# which then routes that net afresh; make has to run again.
+# after r14). A pin not yet routed afresh goes to build/nara_occ_eco/eco_rounds_pins.txt; mk/eco.mk then joins
+# it to the list of the change's routing stage, build/nara_occ_eco/eco_reroute_pins.txt, routes the change again
+# with that net routed afresh and runs the rounds again.
 set -u
 rounds=$1
 build=build/nara_occ_eco
@@ -16,8 +17,8 @@ for round in $(seq 1 "$rounds"); do
             if grep -qxF "$pin" $build/eco_reroute_pins.txt; then
                 echo "rounds: round $round stopped again on $pin, whose net was routed afresh"
             else
-                echo "$pin" >>$build/eco_reroute_pins.txt
-                echo "rounds: round $round stopped on a pin without access point, $pin; listed for the change's routing, run make again"
+                echo "$pin" >>$build/eco_rounds_pins.txt
+                echo "rounds: round $round stopped on a pin without access point, $pin; listed for the change's routing"
             fi
         fi
         exit 1
