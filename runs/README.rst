@@ -564,6 +564,40 @@ the run reaches the stage that measures them.
      - 31,027
      - -
      - r16
+   * - r17
+     - occ_tile
+     - one ``make signoff`` from a clean checkout, no step by hand, nothing seeded; SIGNOFF PASS
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - -
+     - r17
+   * - r17
+     - nara_occ
+     - the same run, release 1.1's top at r15's layout; SIGNOFF PASS on r16's record; every own check passes
+     - +5.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r17
+   * - r17
+     - nara_occ_eco
+     - the same run, release 1.2's change at r15's layout, its rerouted pin from the committed list; SIGNOFF PASS
+       on r16's record; every own check passes
+     - +6.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 31,027
+     - -
+     - r17
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

@@ -8,18 +8,18 @@ hardened lane tiles `occ_tile`.
 
 <img src="runs/img/r15_nara_occ_eco_final.png" width="260" alt="nara_occ release 1.2 routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: release 1.2, run r16 at commit `9d697aa` (layout stages unchanged since `efcfdca`).** Release 1.2
+**Status: release 1.2, run r17 at commit `4dd65c6` (layout stages unchanged since `efcfdca`).** Release 1.2
 adds a programmable depth margin to the cull test (`cull_margin`, register `control` bits 17:2) as an
-engineering change on release 1.1's routed top; release 1.1 lacks it. Run r16 is one `make signoff` from a clean
-checkout with an empty build folder on 7 threads (runs/r16_shift_enable.rst), after the shift constraints began
-to time `scan_en` against `ring_clk` as well as `clk`, so that its hold at the ring node's scan flops and clock
-gates is checked. It built both releases with run r15's layouts and figures, and **all three configurations
-read SIGNOFF PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco` (release 1.2)**, with every own
-check passing on both tops. Hold from `scan_en` at the 1,091 ring clock pins of release 1.1 and the 1,155 of
-release 1.2 is met at SS and FF, so no ECO was needed. The change's ECO rounds' pin list was seeded by hand
-with r15's pin (see Open).
+engineering change on release 1.1's routed top; release 1.1 lacks it. Run r17 is one `make signoff` from a clean
+checkout with an empty build folder on 7 threads (runs/r17_clean_signoff.rst), with no step run by hand and no
+file seeded: it exited 0 with 0 of 28 steps failed. It built both releases with run r15's layouts and figures,
+and **all three configurations read SIGNOFF PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco`
+(release 1.2)**, each on the record that runs/signoff.csv holds, with every own check passing on both tops.
+The change's routing now routes afresh the net on which the release's ECO rounds stop
+(`flow/nara_occ_eco/reroute_pins.txt`), and `mk/eco.mk` routes the change again and reruns the rounds by itself
+when they stop on a new pin.
 
-| Target | Required | Release 1.1 (r16) | Release 1.2 (r16) |
+| Target | Required | Release 1.1 (r17) | Release 1.2 (r17) |
 |---|---|---|---|
 | Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps | the same tile |
 | Core clock at SS, top | the same | setup +5.4 ps, hold at FF +4.1 ps, extracted | setup +6.8 ps, hold at FF +4.1 ps, extracted |
@@ -37,14 +37,13 @@ with r15's pin (see Open).
 | Scan shift | every chain flushes | 20 chains; top chains 2,152, 2,149, 2,147, 1,073 flops | 20 chains; top chains 2,184, 2,165, 2,147, 1,137 flops |
 | Coverage, mutants | 90% of lines and branches | top 99.2% / 98.5%, no surviving mutant | 99.2% / 98.5% on the patched copy, no surviving mutant |
 | Hand-off views | views match the layout; timing within a stated tolerance | release 1.1's views: HANDOFF PASS on r13's databases, with the earlier shift boundary | views written from the change's database: HANDOFF PASS, LEF equal to release 1.1's, every port within 2.0 ps of flat timing, least hold 14.1 ps at `src_tready` at FF, `scan_en` timed against both clocks |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS, the top's with its record written again | `nara_occ_eco` SIGNOFF PASS with its record written again; under `--release` SIGNOFF PASS in r15, before the shift change, not run again |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS in one clean `make signoff`, on the recorded figures | `nara_occ_eco` SIGNOFF PASS in the same call, on the recorded figures; under `--release` SIGNOFF PASS in r15, before the shift change, not run again |
 
-Every layout figure of r16 equals run r15's, and release 1.1's equal run r13's (setup +5.4 ps, hold +4.1 ps,
-576.1/94.7 ps, 41,911 cells). Only the sign-off of the shift mode changed: each top's count of excepted
-endpoints rose (release 1.1 from 3,574 to 16,662, release 1.2 from 3,766 to 16,950), since `scan_en` launched
-by `ring_clk` now reaches the top's `clk` scan flops and clock gates through the asynchronous crossing,
-whose hold exception removes those paths while the same pins keep their hold check from the `clk` launch. The sign-off record was written
-again for both tops with these counts (runs/r16_shift_enable.rst).
+Every layout figure of r17 equals runs r16's and r15's, and release 1.1's equal run r13's (setup +5.4 ps, hold
++4.1 ps, 576.1/94.7 ps, 41,911 cells). The counts of excepted endpoints (release 1.1 16,662, release 1.2 16,950)
+include `scan_en` launched by `ring_clk` reaching the top's `clk` scan flops and clock gates through the
+asynchronous crossing, whose hold exception removes those paths while the same pins keep their hold check from
+the `clk` launch (runs/r16_shift_enable.rst).
 
 ## What is closed and what is open
 
@@ -52,10 +51,10 @@ Closed: the specification of release 1.2 and the reference model, the RTL of bot
 with release 1.2's patches in `eco/` (RTL, model and cases, bench), the bench (twelve runs on the patched copy,
 nine on release 1.1), coverage and mutants on both, the constraints of the `func` and `shift` modes, the flow of
 both levels to GDS, the change's flow on the routed top (`mk/eco.mk`, `flow/nara_occ_eco/`, `scripts/eco/`),
-and `make signoff` for both releases in one build folder (r15, r16). The shift constraints time `scan_en`
+and `make signoff` for both releases in one build folder, in one call from an empty folder (r17). The shift constraints time `scan_en`
 against both clocks, so its hold is checked at every scan flop and clock gate, and the clock-to-clock hold
-exceptions cover only the crossings that their reasons name. Release 1.1 is signed off at both levels in r16
-as in r13, with r13's figures. Release 1.2 is signed off in r16: `nara_occ_eco` SIGNOFF PASS with its frozen
+exceptions cover only the crossings that their reasons name. Release 1.1 is signed off at both levels in r17
+as in r13, with r13's figures. Release 1.2 is signed off in r17: `nara_occ_eco` SIGNOFF PASS with its frozen
 table and its own goals, and the own checks on its database (scan shift, SLVT share, clock tree and clock
 ranges through both levels after placement and routing, flat timing, hold from `scan_en` at the ring clock,
 reset simulation, bound checkers) pass.
@@ -65,10 +64,13 @@ arrival, and `make check-handoff` fails on any port that misses setup or hold. T
 tb/occ_evict_check.sv run in CI on release 1.1 and on the patched copy (`make check-evict-binds-LEVEL`).
 
 Open or thin:
-- a clean `make signoff` stops once where the release's ECO rounds' router meets a pin without access point
-  (DRT-1231); `scripts/eco/rounds.sh` then lists the pin and a second `make signoff` routes its net afresh and
-  goes on. Runs r15 and r16 had that list seeded by hand (r16 before it started, with r15's pin), so one
-  `make signoff` from an empty folder has not been seen to run through without that second call;
+- the ECO stage's loop (route the change again when the release's ECO rounds list a new pin) has run on the
+  real layout only on a clone whose committed pin list had been emptied (r17b), where it routed again and
+  listed the same pin; its second rounds were killed there for memory beside r17's sign-off runs and ran
+  through when started again. A clean `make signoff` needs it only if the rounds stop on a pin that the
+  committed list lacks;
+- the top and the change have not been built on the Makefile's default of 4 threads; the tile on 4 threads gave
+  reports equal to those on 7 (r17);
 - the change's nets rerouted stand at 2,977 of its own limit of 3,000 (r14 2,865, probe r15p 2,966): the router
   rips up about 1,100 neighbours of the 1,869 nets that the change routes, and little margin is left;
 - `u_ring_node/place3123/A` reads 0.319 ns of slew at SS against 0.32 ns in release 1.2;
@@ -118,8 +120,11 @@ check, and the scan shift simulation of both levels. It ends with a line `N pass
 `make signoff` builds both levels of release 1.1 to GDS from the checkout and then release 1.2's change on the
 routed top, runs `signoff run` on the tile, then on both tops side by side, the project's own checks on both tops
 beside them, and writes and checks the hand-off views from the change's database. It runs outside CI: about
-2.2 hours for release 1.1, then about 2 hours for the change, the sign-off runs, flat timing and the hand-off
-views on 7 threads (run r15; r13 and r14 took longer beside other runs).
+1.7 hours for release 1.1, then about 2.2 hours for the change, the sign-off runs, flat timing and the
+hand-off views on 7 threads (run r17, 3.9 hours in all). When the release's ECO rounds stop on a pin without
+access point that `flow/nara_occ_eco/reroute_pins.txt` lacks, `mk/eco.mk` lists it, routes the change again
+and reruns the rounds, at most three tries in all; each try adds the change's routing (about 1,530 s on 7
+threads in r17b) and the rounds up to their stop.
 
 | Command | Result |
 |---|---|
