@@ -5,21 +5,19 @@ Run r17 is one ``make signoff`` on 7 threads in a fresh clone of ``4dd65c6`` wit
 started at 21:02 and ended at 00:55, with no step run by hand and no file seeded. It exited 0, with ``0 of 28
 steps failed``, and every figure that runs/signoff.csv records matched without writing the record again.
 
-The fix
--------
+The ECO stage
+-------------
 
-Up to ``486e5cc`` a clean ``make signoff`` stopped in release 1.2's ECO stage: the release's ECO rounds' router
-met ``u_ring_node/status_shadow\[42\]$_SDFFE_PN0P_/SE`` without an access point (DRT-1231, in the session that
-applies the first round's swaps), ``scripts/eco/rounds.sh`` listed the pin and exited, and routing that net
-afresh needed a second ``make``. ``4dd65c6`` changes two things:
+In a clean run on the present inputs, the release's ECO rounds' router stops on
+``u_ring_node/status_shadow\[42\]$_SDFFE_PN0P_/SE`` without an access point (DRT-1231) unless the change's
+routing has routed that net afresh. Since ``4dd65c6``:
 
+- ``flow/nara_occ_eco/reroute_pins.txt`` holds that pin, so the change's routing routes its net afresh from the
+  start.
 - ``mk/eco.mk`` runs the change's routing again when the rounds list a new pin, with that pin's net routed
   afresh, and then the rounds again, up to three times in all (``ECO_REROUTE_TRIES``). A stop that lists no new
   pin fails the stage at once. The rounds' pins go to ``build/nara_occ_eco/eco_rounds_pins.txt``, and the
-  routing stage's list is the union of it and ``flow/nara_occ_eco/reroute_pins.txt``.
-- ``flow/nara_occ_eco/reroute_pins.txt`` holds the pin above, on which the rounds stop in a clean run of the
-  present inputs, so that the change's routing routes its net afresh from the start, as runs r15 and r16 did
-  with a list seeded by hand.
+  routing stage's list is the union of it and the committed file.
 
 The loop was first tried with a stub stage runner in place of ``scripts/flow/run_stage.sh``: one listed pin
 routes again and passes, a pin listed in each of three tries fails after the third, and a stop that lists no

@@ -15,9 +15,9 @@ checkout with an empty build folder on 7 threads (runs/r17_clean_signoff.rst), w
 file seeded: it exited 0 with 0 of 28 steps failed. It built both releases with run r15's layouts and figures,
 and **all three configurations read SIGNOFF PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco`
 (release 1.2)**, each on the record that runs/signoff.csv holds, with every own check passing on both tops.
-The change's routing now routes afresh the net on which the release's ECO rounds stop
+The change's routing routes afresh the net on which the release's ECO rounds would stop
 (`flow/nara_occ_eco/reroute_pins.txt`), and `mk/eco.mk` routes the change again and reruns the rounds by itself
-when they stop on a new pin.
+when they stop on a pin not yet listed.
 
 | Target | Required | Release 1.1 (r17) | Release 1.2 (r17) |
 |---|---|---|---|
