@@ -148,19 +148,25 @@ binary=$(cd "$work/obj" && pwd)/V$top
 warnings=$(grep -o "^%Warning-[A-Z0-9_]*" "$work/compile.log" | sort | uniq -c | awk '{printf " %s %s", $1, substr($2, 10)}')
 [ -z "$warnings" ] || echo "evict_binds: compile warnings:$warnings"
 
-# Run the bench runs in parallel, each within the design file's budget
+# Run the bench runs in parallel, each within the design file's budget of processor time, so that other work
+# on the machine cannot make a run fail; a run that waits without using the processor stops at fifteen times
+# the budget in wall-clock time. EVICT_CPU_SECONDS gives another budget of processor time, to see the limit work.
 # The error limit is raised so that every checker message is listed, not only the first.
+cpu_seconds=${EVICT_CPU_SECONDS:-$seconds}
+wall_seconds=$((seconds * 15))
 run_one() {
     local number=$1
     local arguments=$2
     local log=$work/run$number.log
     local start=$SECONDS
-    (cd "$run_folder" && timeout "$seconds" "$binary" $arguments +verilator+error+limit+1000000) > "$log" 2>&1
+    (cd "$run_folder" && ulimit -t "$cpu_seconds" && \
+        timeout "$wall_seconds" "$binary" $arguments +verilator+error+limit+1000000) > "$log" 2>&1
     echo $? > "$work/run$number.status"
     echo $((SECONDS - start)) > "$work/run$number.seconds"
 }
 runs=$(wc -l < "$work/runs.txt")
-echo "evict_binds: $runs bench runs from $run_folder, $seconds s each at most, $jobs at a time"
+echo "evict_binds: $runs bench runs from $run_folder, $cpu_seconds s of processor time each at most" \
+    "(the design file's budget is $seconds s; $wall_seconds s of wall-clock time), $jobs at a time"
 number=0
 while IFS= read -r arguments; do
     number=$((number + 1))
@@ -183,7 +189,10 @@ while IFS= read -r arguments; do
     other_errors=$(grep "%Error" "$log" | grep -vc "evict check:\|fill read check:")
     problems=""
     [ "$status" = 0 ] || problems="$problems, exit status $status"
-    [ "$status" = 124 ] && problems="$problems (over $seconds s)"
+    case "$status" in
+        124) problems="$problems (over $wall_seconds s of wall-clock time)" ;;
+        137|152) problems="$problems (over $cpu_seconds s of processor time)" ;;
+    esac
     grep -qx "BENCH PASS" "$log" || problems="$problems, no BENCH PASS"
     [ "$checker_errors" -eq 0 ] || problems="$problems, $checker_errors checker messages"
     [ "$other_errors" -eq 0 ] || problems="$problems, $other_errors other errors"
