@@ -86,10 +86,11 @@ check-floorplan:
 nara_occ-power-sources: nara_occ-pins
 	LEVEL=nara_occ $(OPENROAD) scripts/flow/power_sources.tcl
 
-# Every level to GDS, the sign-off command on each and the project's own checks on the routed databases
+# Every level to GDS, the sign-off command on each and the project's own checks on the routed databases, side
+# by side as far as the machine's cores and free memory allow
 .PHONY: signoff
 signoff:
-	scripts/signoff_all.sh
+	scripts/signoff_all.py
 
 # Continuous integration
 .PHONY: ci model-check early-occ_tile early-nara_occ ci-floorplan
