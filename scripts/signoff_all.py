@@ -34,9 +34,10 @@ MAKE = ["make", "--no-print-directory"]
 
 
 def signoff_run(level):
-    """The sign-off command on one configuration; one with no figures in runs/signoff.csv yet records its first
-    run's, which the record check of every later run is held to (commit the file afterwards)"""
-    command = ["signoff", "run", "signoff/%s.toml" % level]
+    """The sign-off command on one configuration, its tools on THREADS cores; one with no figures in
+    runs/signoff.csv yet records its first run's, which the record check of every later run is held to (commit
+    the file afterwards)"""
+    command = ["signoff", "run", "-j", str(THREADS), "signoff/%s.toml" % level]
     with open("runs/signoff.csv") as table:
         if not any(line.startswith(level + ",") for line in table):
             command.append("--record")
