@@ -45,9 +45,10 @@ def signoff_run(level):
 
 
 # The steps after the build, in the order in which they are offered a start: name, command, the steps whose
-# results it reads, peak memory in GiB and cores. Memory figures are first estimates, above the resident memory
-# seen in an earlier make signoff on 8 cores (a top's sign-off run above 10 GB, the clock tree check 2.4 GB);
-# cores are the threads that the step's tools are given.
+# results it reads, peak memory in GiB and cores. The tops' sign-off runs are given the peak that probe r18p
+# sampled on nara_occ's run (14.0 GiB on 4 cores) with a quarter added; the other memory figures are first
+# estimates, above what an earlier make signoff on 8 cores showed (the clock tree check 2.4 GB). Cores are the
+# threads that the step's tools are given.
 STEPS = [
     # The sign-off command, the tile first, since the tops' levels checks read the tile's run
     ("signoff-occ_tile", signoff_run("occ_tile"), [], 6.0, THREADS),
@@ -55,8 +56,8 @@ STEPS = [
     # release 1.1's abstract; they read only the routed databases
     ("handoff", ["sh", "-c", "make --no-print-directory handoff HANDOFF_LEVEL=nara_occ_eco && "
                  "make --no-print-directory check-handoff HANDOFF_LEVEL=nara_occ_eco"], [], 6.0, THREADS),
-    ("signoff-nara_occ", signoff_run("nara_occ"), ["signoff-occ_tile"], 14.0, THREADS),
-    ("signoff-nara_occ_eco", signoff_run("nara_occ_eco"), ["signoff-occ_tile"], 14.0, THREADS),
+    ("signoff-nara_occ", signoff_run("nara_occ"), ["signoff-occ_tile"], 17.5, THREADS),
+    ("signoff-nara_occ_eco", signoff_run("nara_occ_eco"), ["signoff-occ_tile"], 17.5, THREADS),
     # Flat timing of both tops, and hold from scan_en at the ring clock's scan pins, on the netlists and
     # parasitics that their sign-off runs wrote
     ("flat-timing", MAKE + ["check-flat-timing"], ["signoff-nara_occ"], 8.0, 4),
@@ -246,7 +247,7 @@ def finish(step, status, usage):
         verdict += " (exit %d)" % status
     step.line = "%s: %s, %d s, %d s of processor time, peak %.1f GiB, log %s/%s.log" % (
         step.name, verdict, step.seconds, step.cpu, step.peak / GIB, LOG_DIR, step.name)
-    say("%s: %s" % (step.name, verdict))
+    say(step.line)
 
 
 def reap(running):
