@@ -45,64 +45,64 @@ def signoff_run(level):
 
 
 # The steps after the build, in the order in which they are offered a start: name, command, the steps whose
-# results it reads, peak memory in GiB and cores. The tops' sign-off runs are given the peak that probe r18p
-# sampled on nara_occ's run (14.0 GiB on 4 cores) with a quarter added; the other memory figures are first
-# estimates, above what an earlier make signoff on 8 cores showed (the clock tree check 2.4 GB). Cores are the
-# threads that the step's tools are given.
+# results it reads, peak memory in GiB and cores. A memory figure is the larger of the peaks that probe r18p and
+# run r18 sampled for the step on 4 threads (r18p's alone where r18 had not run the step yet), with a quarter
+# added and rounded up to half a GiB; both tops' runs take the larger top's. Cores are the threads that the
+# step's tools are given.
 STEPS = [
     # The sign-off command, the tile first, since the tops' levels checks read the tile's run
-    ("signoff-occ_tile", signoff_run("occ_tile"), [], 6.0, THREADS),
+    ("signoff-occ_tile", signoff_run("occ_tile"), [], 13.5, THREADS),
     # Hand-off views of release 1.2 from its routed top, and their check against the layout, flat timing and
     # release 1.1's abstract; they read only the routed databases
     ("handoff", ["sh", "-c", "make --no-print-directory handoff HANDOFF_LEVEL=nara_occ_eco && "
-                 "make --no-print-directory check-handoff HANDOFF_LEVEL=nara_occ_eco"], [], 6.0, THREADS),
-    ("signoff-nara_occ", signoff_run("nara_occ"), ["signoff-occ_tile"], 17.5, THREADS),
-    ("signoff-nara_occ_eco", signoff_run("nara_occ_eco"), ["signoff-occ_tile"], 17.5, THREADS),
+                 "make --no-print-directory check-handoff HANDOFF_LEVEL=nara_occ_eco"], [], 4.0, THREADS),
+    ("signoff-nara_occ", signoff_run("nara_occ"), ["signoff-occ_tile"], 21.0, THREADS),
+    ("signoff-nara_occ_eco", signoff_run("nara_occ_eco"), ["signoff-occ_tile"], 21.0, THREADS),
     # Flat timing of both tops, and hold from scan_en at the ring clock's scan pins, on the netlists and
     # parasitics that their sign-off runs wrote
-    ("flat-timing", MAKE + ["check-flat-timing"], ["signoff-nara_occ"], 8.0, 4),
+    ("flat-timing", MAKE + ["check-flat-timing"], ["signoff-nara_occ"], 5.0, 4),
     ("flat-timing-nara_occ_eco", MAKE + ["check-flat-timing", "TOP_LEVEL=nara_occ_eco"],
-     ["signoff-nara_occ_eco"], 8.0, 4),
-    ("shift-enable-hold", MAKE + ["check-shift-enable-hold"], ["signoff-nara_occ"], 8.0, 4),
+     ["signoff-nara_occ_eco"], 5.0, 4),
+    ("shift-enable-hold", MAKE + ["check-shift-enable-hold"], ["signoff-nara_occ"], 5.0, 4),
     ("shift-enable-hold-nara_occ_eco", MAKE + ["check-shift-enable-hold", "TOP_LEVEL=nara_occ_eco"],
-     ["signoff-nara_occ_eco"], 8.0, 4),
+     ["signoff-nara_occ_eco"], 5.0, 4),
 ]
 
 # The project's own checks that read only the routed databases, one after the other: release 1.1's, then
 # release 1.2's, with its clock arrivals against release 1.1's after placement (both on placement estimates)
 # and after routing, and against run r13's range at SS
 OWN_CHECKS = [
-    ("scan-occ_tile", MAKE + ["check-scan-occ_tile", "SCAN_STAGE=6_final"], 3.0, 4),
-    ("scan-nara_occ", MAKE + ["check-scan-nara_occ", "SCAN_STAGE=6_final"], 3.0, 4),
-    ("vt-occ_tile", MAKE + ["check-vt", "LEVEL=occ_tile", "STAGE=6_final"], 2.0, THREADS),
-    ("vt-nara_occ", MAKE + ["check-vt", "LEVEL=nara_occ", "STAGE=6_final"], 3.0, THREADS),
-    ("clock-tree", MAKE + ["check-clock-tree"], 4.0, 4),
+    ("scan-occ_tile", MAKE + ["check-scan-occ_tile", "SCAN_STAGE=6_final"], 1.0, 4),
+    ("scan-nara_occ", MAKE + ["check-scan-nara_occ", "SCAN_STAGE=6_final"], 2.0, 4),
+    ("vt-occ_tile", MAKE + ["check-vt", "LEVEL=occ_tile", "STAGE=6_final"], 0.5, THREADS),
+    ("vt-nara_occ", MAKE + ["check-vt", "LEVEL=nara_occ", "STAGE=6_final"], 1.0, THREADS),
+    ("clock-tree", MAKE + ["check-clock-tree"], 3.5, 4),
     ("register-columns", ["env", "DATABASE=build/occ_tile/6_final.odb"] + MAKE + ["occ_tile-register-check"],
-     2.0, THREADS),
-    ("xprop", MAKE + ["check-xprop"], 2.0, 1),
-    ("evict-binds", MAKE + ["check-evict-binds-nara_occ"], 3.0, 3),
-    ("scan-nara_occ_eco", MAKE + ["check-scan-nara_occ_eco", "SCAN_STAGE=6_final"], 3.0, 4),
-    ("vt-nara_occ_eco", MAKE + ["check-vt", "LEVEL=nara_occ_eco", "STAGE=6_final"], 3.0, THREADS),
-    ("clock-tree-nara_occ_eco", MAKE + ["check-clock-tree", "TOP_LEVEL=nara_occ_eco"], 4.0, 4),
+     0.5, THREADS),
+    ("xprop", MAKE + ["check-xprop"], 0.5, 1),
+    ("evict-binds", MAKE + ["check-evict-binds-nara_occ"], 1.5, 3),
+    ("scan-nara_occ_eco", MAKE + ["check-scan-nara_occ_eco", "SCAN_STAGE=6_final"], 2.0, 4),
+    ("vt-nara_occ_eco", MAKE + ["check-vt", "LEVEL=nara_occ_eco", "STAGE=6_final"], 1.0, THREADS),
+    ("clock-tree-nara_occ_eco", MAKE + ["check-clock-tree", "TOP_LEVEL=nara_occ_eco"], 3.5, 4),
     ("clock-tree-start", MAKE + ["check-clock-tree", "TOP_DATABASE=build/nara_occ/5_2_eco.odb", "TOP_ESTIMATE=1"],
-     4.0, 4),
+     3.0, 4),
     ("clock-tree-eco-placed", MAKE + ["check-clock-tree", "TOP_LEVEL=nara_occ_eco",
-                                      "TOP_DATABASE=build/nara_occ_eco/4_eco_place.odb", "TOP_ESTIMATE=1"], 4.0, 4),
+                                      "TOP_DATABASE=build/nara_occ_eco/4_eco_place.odb", "TOP_ESTIMATE=1"], 3.0, 4),
     ("clock-range-placed", MAKE + [
         "check-clock-range",
         "CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/5_2_eco_estimated/arrivals.tsv",
-        "CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/4_eco_place_estimated/arrivals.tsv"], 1.0, 1),
+        "CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/4_eco_place_estimated/arrivals.tsv"], 0.5, 1),
     ("clock-range-routed", MAKE + [
         "check-clock-range",
         "CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/6_final/arrivals.tsv",
-        "CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/6_final/arrivals.tsv"], 1.0, 1),
+        "CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/6_final/arrivals.tsv"], 0.5, 1),
     ("clock-range-r13", MAKE + [
         "check-clock-range", "CLOCK_RANGE_PS=481.4 576.1",
         "CLOCK_RANGE_RELEASED=build/checks/clock_tree/nara_occ/6_final/arrivals.tsv",
-        "CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/6_final/arrivals.tsv"], 1.0, 1),
-    ("xprop-nara_occ_eco", MAKE + ["check-xprop", "TOP_LEVEL=nara_occ_eco"], 2.0, 1),
-    ("evict-binds-nara_occ_eco", MAKE + ["check-evict-binds-nara_occ_eco"], 3.0, 3),
-    ("picture-nara_occ_eco", MAKE + ["nara_occ_eco-picture"], 4.0, 1),
+        "CLOCK_RANGE_CHANGED=build/checks/clock_tree/nara_occ_eco/6_final/arrivals.tsv"], 0.5, 1),
+    ("xprop-nara_occ_eco", MAKE + ["check-xprop", "TOP_LEVEL=nara_occ_eco"], 0.5, 1),
+    ("evict-binds-nara_occ_eco", MAKE + ["check-evict-binds-nara_occ_eco"], 2.0, 3),
+    ("picture-nara_occ_eco", MAKE + ["nara_occ_eco-picture"], 0.5, 1),
 ]
 previous = []
 for name, command, gib, cores in OWN_CHECKS:
