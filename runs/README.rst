@@ -598,6 +598,40 @@ the run reaches the stage that measures them.
      - 31,027
      - -
      - r17
+   * - r18p
+     - all three
+     - probe: built on 7 threads, ``make signoff`` on 4 threads with 8 cores and 20 GiB given to its scheduler;
+       0 of 28 steps failed, each step's peak memory sampled
+     - +5.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r18
+   * - r18
+     - occ_tile
+     - ``make signoff`` with the defaults (4 threads) on 8 cores and 23.5 GiB; SIGNOFF PASS
+     - +8.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 26,610
+     - -
+     - r18
+   * - r18
+     - nara_occ
+     - the same run; SIGNOFF PASS on the record
+     - +5.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 30,595
+     - -
+     - r18
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

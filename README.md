@@ -8,13 +8,18 @@ hardened lane tiles `occ_tile`.
 
 <img src="runs/img/r15_nara_occ_eco_final.png" width="260" alt="nara_occ release 1.2 routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: release 1.2, run r17 at commit `4dd65c6` (layout stages unchanged since `efcfdca`).** Release 1.2
-adds a programmable depth margin to the cull test (`cull_margin`, register `control` bits 17:2) as an
-engineering change on release 1.1's routed top; release 1.1 lacks it. Run r17 is one `make signoff` from a clean
-checkout with an empty build folder on 7 threads (runs/r17_clean_signoff.rst), with no step run by hand and no
-file seeded: it exited 0 with 0 of 28 steps failed. It built both releases with run r15's layouts and figures,
-and **all three configurations read SIGNOFF PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco`
-(release 1.2)**, each on the record that runs/signoff.csv holds, with every own check passing on both tops.
+**Status: release 1.2, run r17 at commit `4dd65c6` (layout stages unchanged since `efcfdca`); run r18 at
+`8eec99a` on 8 cores and 23.5 GiB.** Release 1.2 adds a programmable depth margin to the cull test
+(`cull_margin`, register `control` bits 17:2) as an engineering change on release 1.1's routed top; release 1.1
+lacks it. Run r17 is one `make signoff` from a clean checkout with an empty build folder on 7 threads
+(runs/r17_clean_signoff.rst), with no step run by hand and no file seeded: it exited 0 with 0 of 28 steps
+failed. It built both releases with run r15's layouts and figures, and **all three configurations read SIGNOFF
+PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco` (release 1.2)**, each on the record that
+runs/signoff.csv holds, with every own check passing on both tops. `make signoff` now runs its steps after the
+build side by side only as far as the machine's cores and free memory allow. Run r18
+(runs/r18_signoff_8_cores.rst) is `make signoff` with the defaults (4 threads) on a machine held to 8 cores and
+23.5 GiB: at this commit its build (4.0 hours on 4 threads) had passed, `occ_tile` and `nara_occ` had read
+SIGNOFF PASS on the recorded figures and the hand-off views HANDOFF PASS, and the rest of the run had not ended.
 The change's routing routes afresh the net on which the release's ECO rounds would stop
 (`flow/nara_occ_eco/reroute_pins.txt`), and `mk/eco.mk` routes the change again and reruns the rounds by itself
 when they stop on a pin not yet listed.
@@ -69,8 +74,9 @@ Open or thin:
   listed the same pin; its second rounds were killed there for memory beside r17's sign-off runs and ran
   through when started again. A clean `make signoff` needs it only if the rounds stop on a pin that the
   committed list lacks;
-- the top and the change have not been built on the Makefile's default of 4 threads; the tile on 4 threads gave
-  reports equal to those on 7 (r17);
+- run r18 had not ended at this commit, so `make signoff` is not yet recorded to the end on 8 cores and 23.5 GiB;
+  on less memory it was not tried. The top and the change built on 4 threads (r18) gave the recorded figures in
+  the sign-off runs that had ended;
 - the change's nets rerouted stand at 2,977 of its own limit of 3,000 (r14 2,865, probe r15p 2,966): the router
   rips up about 1,100 neighbours of the 1,869 nets that the change routes, and little margin is left;
 - `u_ring_node/place3123/A` reads 0.319 ns of slew at SS against 0.32 ns in release 1.2;
@@ -118,13 +124,26 @@ placed tile's abstract), the early sign-off of both levels on their placed datab
 check, and the scan shift simulation of both levels. It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels of release 1.1 to GDS from the checkout and then release 1.2's change on the
-routed top, runs `signoff run` on the tile, then on both tops side by side, the project's own checks on both tops
-beside them, and writes and checks the hand-off views from the change's database. It runs outside CI: about
-1.7 hours for release 1.1, then about 2.2 hours for the change, the sign-off runs, flat timing and the
-hand-off views on 7 threads (run r17, 3.9 hours in all). When the release's ECO rounds stop on a pin without
-access point that `flow/nara_occ_eco/reroute_pins.txt` lacks, `mk/eco.mk` lists it, routes the change again
-and reruns the rounds, at most three tries in all; each try adds the change's routing (about 1,530 s on 7
-threads in r17b) and the rounds up to their stop.
+routed top (the build step), and then runs `signoff run` on the tile and on both tops, flat timing and hold
+from `scan_en` on both tops, the project's other own checks on both tops, and writes and checks the hand-off
+views from the change's database. After the build, `scripts/signoff_all.py` starts a step only when its peak
+memory and cores, as its table of steps gives them, added to those of the steps already running, fit within the
+cores that the process may use and the free memory: the smaller of MemAvailable and the headroom of any memory
+control group above the process, less 1 GiB. A running step counts at least the peak that it has reached, and a
+step that does not fit on its own runs alone. Steps are offered a start in the table's order, and once one does
+not fit, later ones start only within what would still be free with it started, so on 23.5 GiB the own checks
+wait until both tops' runs have ended. Each sign-off run uses `THREADS` cores (`signoff run -j`). Each
+step's result line gives its time, processor time and the peak of its processes' summed resident memory.
+
+What `make signoff` needs: its largest steps are the tops' sign-off runs, whose processes' summed resident
+memory peaked at 16.8 GiB (`nara_occ`, run r18; 15.0 GiB in probe r18p) and 15.4 GiB (`nara_occ_eco`, r18p), on
+4 threads; the build's largest stage, the top's detailed routing, peaked at 10.4 GB (r18's router log). So it
+needs about 18 GiB of free memory, with the tops' runs one after the other. It is recorded with the defaults
+(`THREADS` 4) on 8 cores and 23.5 GiB without swap (run r18), where the build took 4.0 hours (2.6 hours on 15
+cores with 7 threads, run r17); it runs outside CI. When the release's ECO rounds stop on a pin without access
+point that `flow/nara_occ_eco/reroute_pins.txt` lacks, `mk/eco.mk` lists it, routes the change again and reruns
+the rounds, at most three tries in all; each try adds the change's routing (about 1,530 s on 7 threads in r17b)
+and the rounds up to their stop.
 
 | Command | Result |
 |---|---|
@@ -139,7 +158,7 @@ threads in r17b) and the rounds up to their stop.
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes at SS, TT and FF, boundary SDC, netlists and SPEF of both levels, from the routed databases (`HANDOFF_DEPS="occ_tile-views nara_occ-finish"` builds those first) |
 | `make check-handoff` | the views against the routed DEF, the GDS, release 1.1's LEF and flat timing, and every port's setup and hold under the boundary SDC (`HANDOFF_LEVEL=nara_occ_eco` for release 1.2's views, as for `make handoff`; it follows `TOP_LEVEL` unless given) |
 | `make check-xprop`, `make check-scan-LEVEL`, `make check-vt LEVEL=... STAGE=...`, `make check-clock-tree`, `make check-flat-timing`, `make check-shift-enable-hold` | the project's own checks; the top's checks take `TOP_LEVEL=nara_occ_eco` for release 1.2, and the clock tree check takes `TOP_DATABASE=` for a database other than the routed one |
-| `make check-evict-binds-LEVEL` | every bench run with the bound checkers of tb/occ_evict_check.sv, on the sources of `designs/LEVEL.json` (`nara_occ`, or `nara_occ_eco` on release 1.2's patched copy) |
+| `make check-evict-binds-LEVEL` | every bench run with the bound checkers of tb/occ_evict_check.sv, on the sources of `designs/LEVEL.json` (`nara_occ`, or `nara_occ_eco` on release 1.2's patched copy), each run within the design file's 40 s of processor time |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Each stage keeps a database in `build/LEVEL/` and runs again only when the content of one of its inputs has
