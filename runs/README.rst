@@ -632,6 +632,17 @@ the run reaches the stage that measures them.
      - 30,595
      - -
      - r18
+   * - r18
+     - nara_occ_eco
+     - the same run; SIGNOFF PASS on the record; 0 of 28 steps failed, the steps' summed memory at most 16.8 GiB
+     - +6.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 31,027
+     - -
+     - r18
 
 Cells are those of the synthesized netlist, before scan replacement and repair. Cell area is Yosys's figure
 for the synthesized netlist (the top's without the tiles and SRAMs).

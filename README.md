@@ -8,8 +8,8 @@ hardened lane tiles `occ_tile`.
 
 <img src="runs/img/r15_nara_occ_eco_final.png" width="260" alt="nara_occ release 1.2 routed: M2 to M7 of the top and its eight tiles, the SRAM band in the north">
 
-**Status: release 1.2, run r17 at commit `4dd65c6` (layout stages unchanged since `efcfdca`); run r18 at
-`8eec99a` on 8 cores and 23.5 GiB.** Release 1.2 adds a programmable depth margin to the cull test
+**Status: release 1.2, run r18 at commit `8eec99a` on 8 cores and 23.5 GiB, and run r17 at `4dd65c6` (layout
+stages unchanged since `efcfdca`).** Release 1.2 adds a programmable depth margin to the cull test
 (`cull_margin`, register `control` bits 17:2) as an engineering change on release 1.1's routed top; release 1.1
 lacks it. Run r17 is one `make signoff` from a clean checkout with an empty build folder on 7 threads
 (runs/r17_clean_signoff.rst), with no step run by hand and no file seeded: it exited 0 with 0 of 28 steps
@@ -18,13 +18,14 @@ PASS: `occ_tile`, `nara_occ` (release 1.1) and `nara_occ_eco` (release 1.2)**, e
 runs/signoff.csv holds, with every own check passing on both tops. `make signoff` now runs its steps after the
 build side by side only as far as the machine's cores and free memory allow. Run r18
 (runs/r18_signoff_8_cores.rst) is `make signoff` with the defaults (4 threads) on a machine held to 8 cores and
-23.5 GiB: at this commit its build (4.0 hours on 4 threads) had passed, `occ_tile` and `nara_occ` had read
-SIGNOFF PASS on the recorded figures and the hand-off views HANDOFF PASS, and the rest of the run had not ended.
+23.5 GiB without swap: it exited 0 with 0 of 28 steps failed, all three configurations SIGNOFF PASS on the
+record and every own check passing, with r17's figures; the build took 4.0 hours and the steps after it 2.1
+hours, whose summed resident memory peaked at 16.8 GiB.
 The change's routing routes afresh the net on which the release's ECO rounds would stop
 (`flow/nara_occ_eco/reroute_pins.txt`), and `mk/eco.mk` routes the change again and reruns the rounds by itself
 when they stop on a pin not yet listed.
 
-| Target | Required | Release 1.1 (r17) | Release 1.2 (r17) |
+| Target | Required | Release 1.1 (r17, r18) | Release 1.2 (r17, r18) |
 |---|---|---|---|
 | Core clock at SS, tile | 943 ps, 28 ps setup uncertainty, 5% OCV | setup +8.7 ps, hold at FF +13.3 ps | the same tile |
 | Core clock at SS, top | the same | setup +5.4 ps, hold at FF +4.1 ps, extracted | setup +6.8 ps, hold at FF +4.1 ps, extracted |
@@ -42,9 +43,9 @@ when they stop on a pin not yet listed.
 | Scan shift | every chain flushes | 20 chains; top chains 2,152, 2,149, 2,147, 1,073 flops | 20 chains; top chains 2,184, 2,165, 2,147, 1,137 flops |
 | Coverage, mutants | 90% of lines and branches | top 99.2% / 98.5%, no surviving mutant | 99.2% / 98.5% on the patched copy, no surviving mutant |
 | Hand-off views | views match the layout; timing within a stated tolerance | release 1.1's views: HANDOFF PASS on r13's databases, with the earlier shift boundary | views written from the change's database: HANDOFF PASS, LEF equal to release 1.1's, every port within 2.0 ps of flat timing, least hold 14.1 ps at `src_tready` at FF, `scan_en` timed against both clocks |
-| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS in one clean `make signoff`, on the recorded figures | `nara_occ_eco` SIGNOFF PASS in the same call, on the recorded figures; under `--release` SIGNOFF PASS in r15, before the shift change, not run again |
+| Sign-off | SIGNOFF PASS at every level | `occ_tile` and `nara_occ` SIGNOFF PASS in one clean `make signoff` (r17) and with the defaults on 8 cores and 23.5 GiB (r18), on the recorded figures | `nara_occ_eco` SIGNOFF PASS in the same calls, on the recorded figures; under `--release` SIGNOFF PASS in r15, before the shift change, not run again |
 
-Every layout figure of r17 equals runs r16's and r15's, and release 1.1's equal run r13's (setup +5.4 ps, hold
+Every layout figure of r17 and r18 equals runs r16's and r15's, and release 1.1's equal run r13's (setup +5.4 ps, hold
 +4.1 ps, 576.1/94.7 ps, 41,911 cells). The counts of excepted endpoints (release 1.1 16,662, release 1.2 16,950)
 include `scan_en` launched by `ring_clk` reaching the top's `clk` scan flops and clock gates through the
 asynchronous crossing, whose hold exception removes those paths while the same pins keep their hold check from
@@ -74,9 +75,10 @@ Open or thin:
   listed the same pin; its second rounds were killed there for memory beside r17's sign-off runs and ran
   through when started again. A clean `make signoff` needs it only if the rounds stop on a pin that the
   committed list lacks;
-- run r18 had not ended at this commit, so `make signoff` is not yet recorded to the end on 8 cores and 23.5 GiB;
-  on less memory it was not tried. The top and the change built on 4 threads (r18) gave the recorded figures in
-  the sign-off runs that had ended;
+- r18's build ran as the build step's own command at `f960e4c` and its `make signoff` at `8eec99a` kept those
+  stages (their inputs are equal), so the two were not one call; `make signoff` was not tried on less than
+  23.5 GiB, nor on a machine of that size rather than this host held to it by a cpuset and a memory control
+  group; the steps' table was set from r18's peaks after r18 had run on its first figures;
 - the change's nets rerouted stand at 2,977 of its own limit of 3,000 (r14 2,865, probe r15p 2,966): the router
   rips up about 1,100 neighbours of the 1,869 nets that the change routes, and little margin is left;
 - `u_ring_node/place3123/A` reads 0.319 ns of slew at SS against 0.32 ns in release 1.2;
@@ -136,11 +138,12 @@ wait until both tops' runs have ended. Each sign-off run uses `THREADS` cores (`
 step's result line gives its time, processor time and the peak of its processes' summed resident memory.
 
 What `make signoff` needs: its largest steps are the tops' sign-off runs, whose processes' summed resident
-memory peaked at 16.8 GiB (`nara_occ`, run r18; 15.0 GiB in probe r18p) and 15.4 GiB (`nara_occ_eco`, r18p), on
-4 threads; the build's largest stage, the top's detailed routing, peaked at 10.4 GB (r18's router log). So it
+memory peaked at 16.8 GiB (`nara_occ`, run r18; 15.0 GiB in probe r18p) and 15.4 GiB (`nara_occ_eco`, r18p;
+14.9 GiB in r18), on 4 threads; the build's largest stage, the top's detailed routing, peaked at 10.4 GB (r18's router log). So it
 needs about 18 GiB of free memory, with the tops' runs one after the other. It is recorded with the defaults
-(`THREADS` 4) on 8 cores and 23.5 GiB without swap (run r18), where the build took 4.0 hours (2.6 hours on 15
-cores with 7 threads, run r17); it runs outside CI. When the release's ECO rounds stop on a pin without access
+(`THREADS` 4) on 8 cores and 23.5 GiB without swap (run r18), where it took 6.1 hours: the build 4.0 hours
+(2.6 hours on 15 cores with 7 threads, run r17), then the tile's run beside the hand-off views, the tops' runs
+one after the other, flat timing and shift-enable hold, and the own checks, 2.1 hours. It runs outside CI. When the release's ECO rounds stop on a pin without access
 point that `flow/nara_occ_eco/reroute_pins.txt` lacks, `mk/eco.mk` lists it, routes the change again and reruns
 the rounds, at most three tries in all; each try adds the change's routing (about 1,530 s on 7 threads in r17b)
 and the rounds up to their stop.
