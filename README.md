@@ -57,7 +57,9 @@ Closed: the specification of release 1.2 and the reference model, the RTL of bot
 with release 1.2's patches in `eco/` (RTL, model and cases, bench), the bench (twelve runs on the patched copy,
 nine on release 1.1), coverage and mutants on both, the constraints of the `func` and `shift` modes, the flow of
 both levels to GDS, the change's flow on the routed top (`mk/eco.mk`, `flow/nara_occ_eco/`, `scripts/eco/`),
-and `make signoff` for both releases in one build folder, in one call from an empty folder (r17). The shift constraints time `scan_en`
+and `make signoff` for both releases in one build folder, in one call from an empty folder (r17), and with the
+defaults within 8 cores and 23.5 GiB (r18), its steps started within the machine's cores and free memory, and
+the bound checkers' runs held to processor time rather than wall-clock time. The shift constraints time `scan_en`
 against both clocks, so its hold is checked at every scan flop and clock gate, and the clock-to-clock hold
 exceptions cover only the crossings that their reasons name. Release 1.1 is signed off at both levels in r17
 as in r13, with r13's figures. Release 1.2 is signed off in r17: `nara_occ_eco` SIGNOFF PASS with its frozen
